@@ -9,34 +9,35 @@ targets. Every output goes under ``build/flow``.
 Outline
 -------
 
-We size the core from the first synthesis of the full RTL (``LOGINS`` = 64),
-at 53% utilization of cells and macros and an aspect ratio of 4.5:1. The cell
-area is taken from the floorplan database, after every flop has become a scan
-flop, because scan adds about a tenth to the area and is part of the design
-from that point on.
+We size the core from the synthesis of the full RTL at ``LOGINS`` = 48, the
+smallest size that the architects accept, at 53% utilization of cells and
+macros and an aspect ratio of 4.5:1. The cell area is taken from the floorplan
+database, after every flop has become a scan flop, because scan adds about a
+tenth to the area and is part of the design from that point on.
 
 ========================================== ====================
 Item                                       Value
 ========================================== ====================
-Cells after synthesis                      96,913 (7,593 buffers)
-Flops, all DFFHQNx1                        23,707
-Clock gates (ICGx2)                        845
-Standard-cell area after synthesis         13,902 um2
-Scan flops (SDFHx1 over DFFHQNx1)          +1,728 um2
-Standard-cell area at the floorplan        15,633 um2
+Cells after synthesis                      91,177 (7,320 buffers)
+Flops, all DFFHQNx1                        21,624
+Clock gates (ICGx2)                        779
+Standard-cell area after synthesis         13,002 um2
+Scan flops (SDFHx1 over DFFHQNx1)          +1,575 um2
+Standard-cell area at the floorplan        14,577 um2
 Macro area, from the LEF footprints         10,554 um2
-Core area at 53%                           49,409 um2
+Core area at 53%                           47,416 um2
 ========================================== ====================
 
-At 4.5:1 that is 471.5 by 104.8 um. The core height is then rounded to a
+At 4.5:1 that is 459.3 by 102.6 um. The core height is then rounded down to a
 multiple of 2.16 um, which is eight rows and also 45 M4 tracks. With the core
 starting at 2.16 um, its top edge then lies on an M4 track, so that the macros,
-flush with it, keep their M4 pins on track. The core is 466.56 by 103.68 um
-(8,640 sites by 384 rows), 4.50:1 at 54.1%, inside a die of 470.88 by 108.00 um.
+flush with it, keep their M4 pins on track. The core is 456.84 by 101.52 um
+(8,460 sites by 376 rows), 4.50:1 at 54.2%, inside a die of 461.16 by 105.84 um.
 
-The plan's estimate was 9,500 um2 of cells and 48,000 placed instances. The RTL
-is about 1.6 times that area and, once placed, 2.2 times that count (see the
-first placement below).
+The plan's estimate was 9,500 um2 of cells and 48,000 placed instances. At 64
+logins the RTL was 1.6 times that area and, once placed, 2.2 times that count.
+The first synthesis at 64 logins had 23,707 flops, and this one has 21,624,
+so the placed count stays near twice the plan's.
 
 Macro row
 ---------
@@ -58,7 +59,7 @@ East, to 468.70 um   context 1 (MY), pool 1 A (R0), pool 1 B (MY), pool 1 C (R0)
 ==================== ========================================================
 
 A wing is 3,000 sites (162.0 um) wide, so the central gap between the two
-login context macros is 142.6 um. It is wider than the plan's 90 um because the
+login context macros is 132.9 um. It is wider than the plan's 90 um because the
 outline grew with the cell area while the row did not. The channels between
 facing pins are 7.04 um wide. A row halo of 1.08 um leaves 4.86 um of rows in
 each channel, where a soft placement blockage keeps out all logic but what
@@ -247,4 +248,7 @@ the RTL, not the floorplan:
 * From the picked login (``u_dwrr_pick.pick_login``) to the response sequence
   number of each frame slot, at +55 ps.
 
-Clock tree synthesis, routing and their checks have not been run yet.
+The placement at 48 logins (run r4) had a functional setup WNS of +60.6 ps at
+SS. The clock tree and global route of that placement are described in the
+run records. The tree does not yet close hold, and detailed routing has not
+been run.

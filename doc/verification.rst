@@ -83,8 +83,9 @@ Checks
    * - Idle latency
      - At most 11 edges, the design's stated figure
    * - Round robin
-     - With equal weights and a held backlog, no login that holds responses
-       is passed over
+     - With equal weights and a held backlog, the first login appended goes
+       first, because it alone was refilled while the credit was 0, and no
+       login that holds responses is passed over after that
    * - Pool capacity
      - A second fill of the pool holds as many completions as the first
 
@@ -94,10 +95,10 @@ Measurements
 Idle latency is counted in edges from the edge at which a completion
 transfers to the edge that loads its frame's first beat into the output
 register. This is the count of the pipeline table in "FC-NVMe target response
-scheduler", where the first beat is loaded at edge 10. A completion is sampled only when,
-at its acceptance, no other answered response is waiting or on the link, no
-frame is in progress, the settled credit is above 0 and ``mac_ready`` is
-high. The sample is discarded if another frame starts first or if
+scheduler", where the first beat is loaded at edge 10. A completion is sampled
+only when, at its acceptance, no other answered response is waiting or on the
+link, no frame is in progress, the settled credit is above 0 and
+``mac_ready`` is high. The sample is discarded if another frame starts first or if
 ``mac_ready`` or ``xc_ready`` falls before the first beat.
 
 The frame rates are the cycles between consecutive ``mac_sof`` beats, counted
@@ -139,7 +140,8 @@ of them and then follows the one that happened:
 Runs
 ----
 
-The cycle counts are ``clk`` cycles of one run on the RTL, 92,957 in all.
+The cycle counts are ``clk`` cycles of one run on the RTL with ``LOGINS`` at
+48, 94,787 in all. The sign-off bench check simulates the whole set in 8.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -152,20 +154,22 @@ The cycle counts are ``clk`` cycles of one run on the RTL, 92,957 in all.
      - All logins backlogged with zero FCP_RSPs, then with ERSPs, then mixed
        with valid gaps, then 24 back-to-back idle probes. Measures the rates
        and idle latency and gives the activity for power
-     - 10,808
+     - 8,608
    * - ``single``
      - One backlogged login of weight 1 and one of weight 255, each with
        zero FCP_RSPs and with ERSPs. Every interval must be 5 or 7 cycles
      - 2,886
    * - ``weights``
-     - Every login picked twice in a row with both credits at once and its
-       second entry appended 5 to 2 cycles before the pick's R_RDY. Logins of
-       weights 4 and 1 backlogged with ERSPs under paired credit. A login
-       whose macro word was never programmed (weight 0 in RTL simulation)
-       alone, then against a login of weight 1. Random traffic with most
-       logins idle, then a held backlog of four ERSPs on every login of
-       weight 1, checked for strict round robin
-     - 12,120
+     - Every login picked twice in a row with both credits at once, first
+       with both entries waiting (in descending login order), then with the
+       second entry appended one cycle before, on and after the first pick.
+       Logins of weights 4 and 1 backlogged with ERSPs under paired credit. A
+       login whose macro word was never programmed (weight 0 in RTL
+       simulation) alone, then against a login of weight 1. Random traffic
+       with most logins idle, then held backlogs checked for strict round
+       robin, on every login of weight 1, on random sets and on sets within 16
+       neighbouring logins
+     - 15,218
    * - ``append``
      - Bursts of 2 and 8 completions for one login on consecutive cycles with
        the credit at 0, in one bank and across banks. An append landing at
@@ -181,10 +185,10 @@ The cycle counts are ``clk`` cycles of one run on the RTL, 92,957 in all.
      - 9,629
    * - ``banks``
      - Completions alternating over bank b and bank b+3 while opens hit
-       bank b, for each of the eight banks. Opens and completions at full rate
-       into banks 2 and 5. 48 idle probes into one bank with the previous close, an open at
-       -3 to +2 cycles and APB context writes around them
-     - 8,590
+       bank b, and opens and completions at full rate into bank b, for each of
+       the eight banks. 72 idle probes, nine into each bank, with the previous
+       close, an open at -3 to +1 cycles and APB context writes around them
+     - 11,336
    * - ``errors``
      - Duplicates 1, 2, 3 and 20 cycles apart, completions after the close
        and for a row never opened, IDs of 2048 and more (one aliasing an open
@@ -206,7 +210,7 @@ The cycle counts are ``clk`` cycles of one run on the RTL, 92,957 in all.
        completion and an open in the first cycle of ready, and a row opened
        before the reset found free. Every login's context is then checked
        over APB and in a frame, with RSN 1
-     - 10,034
+     - 8,220
    * - ``apb_reset``
      - Traffic on five logins while ``presetn`` is asserted 0 to 11
        ``pclk`` cycles into a context write, the first access after each
@@ -286,7 +290,7 @@ The faults are numbered as in the design review.
      - Not a function fault. The clock-tree run and sign-off check it
    * - P13
      - ``banks``
-     - Idle probes into one bank with its close, an open and APB context
+     - Idle probes into every bank with its close, an open and APB context
        writes around them, with the latency at most 11 in every sample
    * - R1
      - ``banks``
@@ -326,6 +330,9 @@ What is not covered
   around the two resets at the end of the ``apb`` run.
 * The order of returned IDs, which follows the close writes and cannot be
   seen at the ports.
+* Completion back-pressure comes only from the ``banks`` and ``pool`` runs,
+  and open back-pressure mainly from ``banks``. The ``gaps`` run never holds
+  ``cpl_ready`` or ``xo_ready`` low.
 * ``LOGINS`` other than the default.
 * The address and data of the crossing being cleared by an APB reset can only
   show when the core takes the request late. The ``apb_reset`` run checks the

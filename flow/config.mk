@@ -39,8 +39,8 @@ export ADDER_MAP_FILE :=
 # The outline is derived in the implementation notes (Outline). The core's top
 # edge lies on a multiple of 0.048 um so that the macros, flush with it, keep
 # their M4 pins on the routing tracks.
-export DIE_AREA      = 0 0 470.88 108.00
-export CORE_AREA     = 2.16 2.16 468.72 105.84
+export DIE_AREA      = 0 0 461.16 105.84
+export CORE_AREA     = 2.16 2.16 459.00 103.68
 export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
@@ -58,10 +58,34 @@ export POST_RESIZE_TCL       = $(FLOW_DIR)connect_supplies.tcl
 
 # REPAIR
 # Hold is repaired to 10 ps beyond the A0 uncertainty, so that the B0 uncertainty
-# of 10 ps leaves margin on the macro inputs and scan links.
-export HOLD_SLACK_MARGIN = 10
+# of 10 ps leaves margin on the macro inputs and scan links. Slew is repaired to
+# 90 ps of the SDC's 150 ps, under B0's 100 ps, so that B0 adds no buffers on the
+# bank buses. A little setup slack is kept for the cells that B0 may add.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 5
+export SLEW_MARGIN        = 40
+
+# CLOCK TREE
+# The tree is built without non-default rules, which are known to stop
+# repair_timing after the tree (ODB-0445). The post-tree script gives the trunk
+# its double spacing once repair is done.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL    = $(FLOW_DIR)cts_prepare.tcl
+export POST_CTS_TCL   = $(FLOW_DIR)cts_repair.tcl
+export BLOCK_SDC_FILE = $(SDC_FILE)
+export BLOCK_FLOW_DIR = $(FLOW_DIR)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_buffer BUFx4_ASAP7_75t_L \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# FINISH
+# The fakeram macros have no layout of their own, so the GDS holds their
+# abstract cell only.
+export GDS_ALLOW_EMPTY = fakeram.*
+

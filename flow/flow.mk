@@ -9,15 +9,21 @@ FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/fcrsp_sched/$(FLOW_VARIANT)
 # line. DFFHQx4 has no scan twin, and without it every flop maps to DFFHQN.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# From the clock tree on, the HB delay cells are allowed for hold repair. The
+# platform's *xp* pattern also bars them, so the other xp drives are named.
+FLOW_DONT_USE_LATE := *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp75_ASAP7* *xp2_ASAP7* \
+	*I31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+ORFS = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_LATE = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)'
 
 # TOOLS
 OPENROAD_BATCH = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fails check-placement-fails placed-timing layout-image flow-clean
+.PHONY: synth floorplan place cts route final figures check-floorplan check-floorplan-fails check-placement-fails placed-timing layout-image flow-clean
 
 synth:
 	$(ORFS) synth
@@ -91,15 +97,33 @@ layout-image:
 	$(OPENROAD_BATCH) $(FLOW_OBJECTS)/write_def.tcl
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/fcrsp_sched_placed.png
 
-# The later stages run the same ORFS targets on the same configuration.
-cts:
-	$(ORFS) cts
+# Each later stage starts from the one before, so that make final builds the
+# whole flow from a clean checkout.
+cts: place
+	$(ORFS_LATE) cts
 
-route:
-	$(ORFS) route
+route: cts
+	$(ORFS_LATE) route
 
-final:
-	$(ORFS) finish
+final: route
+	$(ORFS_LATE) finish
+	$(MAKE) --no-print-directory figures
+
+# Timing, clock and repair figures of a stage, one session for each corner
+FIGURES_STAGE ?= final
+FIGURES_DB = $(FLOW_RESULTS)/$(if $(filter final,$(FIGURES_STAGE)),6_final,4_cts).odb
+FIGURES_SPEF = $(if $(filter final,$(FIGURES_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+
+figures:
+	$(ORFS) vars
+	for corner in slow fast typical; do \
+	  FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl FIGURES_DB=$(FIGURES_DB) FIGURES_SPEF=$(FIGURES_SPEF) \
+	    FIGURES_CORNER=$$corner PROJECT_SDC=constraints/fcrsp_sched_func.sdc \
+	    FIGURES_LIST=$(FLOW_REPORTS)/b0_hold_endpoints_$(FIGURES_STAGE)_$$corner.txt \
+	    $(OPENROAD_BATCH) -log $(FLOW_REPORTS)/figures_$(FIGURES_STAGE)_$$corner.log flow/figures.tcl || exit 1; \
+	done
+	grep -h '^FIGURE' $(foreach corner,slow fast typical,$(FLOW_REPORTS)/figures_$(FIGURES_STAGE)_$(corner).log)
+	echo "FIGURE b0_hold_endpoints at SS or FF: $$(cat $(FLOW_REPORTS)/b0_hold_endpoints_$(FIGURES_STAGE)_{slow,fast}.txt | sed '/^$$/d' | sort -u | wc -l)"
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

@@ -26,8 +26,8 @@ view = lay.LayoutView()
 view.load_layout(definition, options, True)
 view.max_hier()
 
-# Cell outlines, the macros' M4 and the M8 and M9 mesh
-shown = ("OUTLINE", "M4.OBS", "M8", "M9")
+# Cell outlines, the macros' M4 and the M8 and M9 mesh, unless layers are named
+shown = tuple(sys.argv[3].split(",")) if len(sys.argv) > 3 else ("OUTLINE", "M4.OBS", "M8", "M9")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

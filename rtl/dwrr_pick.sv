@@ -48,6 +48,12 @@ module dwrr_pick #(
   output logic [15:0] pick_seq_cnt
 );
 
+  // ASSERTION ENABLE
+  // The reset synchronizer starts unknown, so the checks wait until the reset has been seen.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   localparam int GROUPS = (LOGINS + 7) / 8;
   localparam int SLOTS = GROUPS * 8;
   localparam int FIELD_BITS = 3 + 1 + 9 + 1 + 11 + 16 + 16;   // local index, more, head
@@ -154,7 +160,7 @@ module dwrr_pick #(
                              | (append_grant & (append_login[6:3] == 4'(g)));
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         refill_state: assert (refill_group[g] == ((|backlogged) && !(|eligible) && !(|pending_view)
                                                   && (|backlogged[g*8 +: 8])));
       end
@@ -515,7 +521,7 @@ module dwrr_pick #(
 
     // LIST INVARIANTS
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         picked_while_pending: assert (!(win && pending));
         link_without_pending: assert (!(link_here && (!pending || win)));
         refill_deficit_small: assert (!(refill_group[GROUP] && nonempty && deficit > 11'd6));
@@ -569,7 +575,7 @@ module dwrr_pick #(
 
   // PICK INVARIANTS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       one_winner: assert ((win_view & (win_view - SLOTS'(1))) == '0);
       append_login_range: assert (!(append_grant && append_login >= 7'(LOGINS)));
     end

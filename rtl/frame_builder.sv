@@ -50,6 +50,12 @@ module frame_builder #(
   output logic [31:0] ersps_sent
 );
 
+  // ASSERTION ENABLE
+  // The reset synchronizer starts unknown, so the checks wait until the reset has been seen.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   logic        capture_valid;     // pick read data on the macro outputs
 
   // RESPONSE SEQUENCE NUMBERS
@@ -407,7 +413,7 @@ module frame_builder #(
 
   // QUEUE INVARIANTS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       slot_overflow: assert (!(pick_valid && slot_used[write_slot]));
       capture_slot_state: assert (!(capture_valid && (!slot_used[capture_slot] || slot_ready[capture_slot])));
       close_overflow: assert (!(frame_end && wait_count == 2'd2 && !close_take));

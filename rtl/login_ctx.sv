@@ -32,6 +32,12 @@ module login_ctx #(
   output logic [7:0]  sched_load_ratio
 );
 
+  // ASSERTION ENABLE
+  // The reset synchronizer starts unknown, so the checks wait until the reset has been seen.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   localparam logic [6:0] CONFIG_ROW = 7'd127;
   localparam logic [6:0] LAST_LOGIN = 7'(LOGINS - 1);
 
@@ -212,7 +218,7 @@ module login_ctx #(
 
   // ACCESS INVARIANTS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       request_overrun: assert (!(ctx_req_valid && request_pending));
       reload_during_pick: assert (!(pick_valid && !reload_done));
     end

@@ -46,6 +46,12 @@ module rsp_pool (
   input  logic [8:0]  free_ptr
 );
 
+  // ASSERTION ENABLE
+  // The reset synchronizer starts unknown, so the checks wait until the reset has been seen.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   localparam int ENTRY_BITS = 7 + 9 + 1 + 11 + 16 + 16 + 32 + 32 + 32 + 22;
 
   // FREE LIST STATE
@@ -243,7 +249,7 @@ module rsp_pool (
       );
 
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
           port_conflict: assert (!(read_here && write));
         end
       end
@@ -302,7 +308,7 @@ module rsp_pool (
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       queue_overflow: assert (!(queue_push && appq_free == 3'd0));
       pool_underflow: assert (!(app_valid && !fresh_left && !next_free_valid));
       ring_overflow: assert (!(ring_push && ring_write + 9'd1 == ring_read));

@@ -148,14 +148,8 @@ module xo_port (
   // ASSERTION ENABLE
   // The reset synchronizer starts unknown, so the checks wait until the reset has been seen.
   logic reset_seen;
-
   initial reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
 
   a_skid_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(skid_push && skid_kept[1]));
 

@@ -1254,15 +1254,22 @@ module fcrsp_sched_tb;
     wait_quiet();
   endtask
 
-  // Random sets of logins of weight 1 with a held backlog, in round robin.
+  // Random sets of logins of weight 1 with a held backlog, in round robin. The
+  // first sets are spread over all logins, the rest kept within 16 neighbours,
+  // so that the search past the last winner wraps onto nearby logins.
   task automatic sparse_round_robin(int sets);
     int entries;
+    int low;
+    int span;
     for (int set = 0; set < sets; set++) begin
       entries   = 0;
       order_arm = 1'b1;
-      for (int i = 0; i < 8; i++) begin
+      low  = (set < 6) ? 0 : ((set - 6) * 16) % nlogins;
+      span = (set < 6) ? nlogins : 16;
+      if (low + span > nlogins) span = nlogins - low;
+      for (int i = 0; i < ((set < 6) ? 8 : 3); i++) begin
         int l;
-        l = rnd_range(0, nlogins - 1);
+        l = low + rnd_range(0, span - 1);
         if (l == 3 || l == 6) continue;
         for (int j = 0; j < 3; j++) void'(exchange(l, K_STATUS));
         entries += 3;
@@ -1331,7 +1338,7 @@ module fcrsp_sched_tb;
     wait_quiet();
     order_on = 1'b0;
     if (order_frames != entries) fail($sformatf("round robin checked over %0d of %0d frames", order_frames, entries));
-    sparse_round_robin(6);
+    sparse_round_robin(6 + (nlogins + 15) / 16);
   endtask
 
   // Credit is 1 after the restart, and one frame uses it up.
@@ -1452,7 +1459,7 @@ module fcrsp_sched_tb;
     for (int i = 0; i < 150; i++) void'(exchange(rnd_range(0, 15), K_MIX));
     wait_quiet();
 
-    // full-rate inputs against a stalling link, so the intake pushes back
+    // full-rate inputs against a stalling link
     set_ready_modes(R_RANDOM, 50, R_RANDOM, 50);
     cpl_gap_pct = 0;
     xo_gap_pct  = 0;
