@@ -10,6 +10,7 @@ JOBS ?= 8
 
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 # FUNCTION
 .PHONY: bench function

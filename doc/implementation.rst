@@ -122,12 +122,13 @@ placement ``flow/scan_stitch.tcl`` stitches 16 chains:
   lockup latch.
 * No chain ends on a synchronizer stage, which would give that stage a second
   load.
-* A buffer beside each scan pin drives the chain's first SI and the scan
-  output, whose tie cell from the RTL is removed. SDFH has only QN, so every
-  link inverts.
+* A buffer beside each scan input drives the chain's first SI. Beside each
+  scan output, an AND gate with ``scan_en`` takes the place of the RTL's tie
+  cell, so that ``scan_out`` stays low in functional mode as the interface
+  states. SDFH has only QN, so every link inverts.
 
-In the first placement the clk chains hold 1,568 or 1,569 flops and the pclk
-chain 181. ``reports/.../scan_chains.txt`` under the build folder lists each
+At 48 logins the clk chains hold 1,429 or 1,430 flops and the pclk chain
+181. ``reports/.../scan_chains.txt`` under the build folder lists each
 chain in order.
 
 Constraints

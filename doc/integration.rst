@@ -77,3 +77,17 @@ The block's supply pins are on M9. The block's static IR drop is judged with
 feed points on its M9 straps where the chip's bumps land, with 1.5 mW assumed
 in each SRAM macro. The chip's own drop down to those points adds to the
 block's, so the chip-level budget must leave the block's share.
+
+We assume the chip's bumps on a 43.2 um grid for each rail, which is every
+second M9 strap of that rail. Over the block that gives two rows of ten bumps
+for each rail:
+
+====== ========================================== ==============
+Rail   Feed points, x (um)                        y (um)
+====== ========================================== ==============
+VDD    30.96 + 43.2 k, k = 0 to 9                 30.96, 74.16
+VSS    49.36 + 43.2 k, k = 0 to 9                 27.76, 70.96
+====== ========================================== ==============
+
+The sign-off configuration lists the same points. If the chip's bumps land
+elsewhere, the drop must be judged again with their real positions.

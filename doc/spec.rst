@@ -325,6 +325,28 @@ login (list state, deficit, weight, ratio, RSN). The other large parts are the
 bank queues, the bank write queues, the pool's free list of 512 pointers and
 the frame builder's two frames.
 
+The first synthesis of the full RTL, at 64 logins, had 23,707 flops and, once
+placed, 2.2 times the plan's 48,000 instances. ``LOGINS`` is therefore set to
+48, the least that the architects accept, which comes nearest that count.
+At 48 logins the synthesis (run r5) has 92,139 cells with 21,624 flops and
+779 clock gates, and the placement 103,778 instances with taps and macros,
+2.16 times the plan's count. The flops by unit are:
+
+================= ======
+Unit              Flops
+================= ======
+``rsp_pool``      5,430
+``dwrr_pick``     5,084
+``cpl_intake``    4,557
+``xt_bank`` (8)   3,056
+``frame_builder`` 2,365
+others            1,132
+================= ======
+
+The pool's free list alone is 4,608 flops (512 pointers of 9 bits), and the
+scheduler holds about 106 flops a login. The count stays open in the
+sign-off pending list.
+
 Floorplan, clock tree and power grid
 ------------------------------------
 

@@ -11,37 +11,66 @@ proc driver_of {net} {
   utl::error FLW 934 "[$net getName] has no driver"
 }
 
+# The ungated net that feeds a register's leaf: the input of its clock gate if
+# it is gated, else the input of its leaf buffer. It also gives the port that
+# the clock comes from.
+proc leaf_branch {leaf} {
+  set driver [driver_of $leaf]
+  set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+  set branch [[$driver findITerm $input] getNet]
+  set net $leaf
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list $branch [$bterm getName]]
+    }
+    set driver [driver_of $net]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      set branch $net
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  utl::error FLW 937 "[$leaf getName] does not reach a clock port"
+}
+
 # SRAM CLOCK PINS
 # A macro's clock pin (25 fF) loads a leaf as much as forty registers do, so
-# each macro gets a leaf buffer of its own in the channel at its pin edge. It
-# is fed from the branch that feeds the nearest leaf buffer of the registers
-# on the same root net, which keeps the macro within a buffer of them.
+# each macro gets a leaf buffer of its own at its pin edge. The buffer is fed
+# from the ungated net above the leaf of the nearest register on the same
+# clock, so the macro is clocked about level with it.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend registers [list $inst $x $y]
+  }
+}
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach tap $sram_clock_taps {
-  lassign $tap macro_name root_name register_names
+  lassign $tap macro_name root_name
   set macro [$block findInst $macro_name]
   lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+  set nearest [lsort -integer -index 0 [lmap register $registers {
+    lassign $register inst x y
+    list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst
+  }]]
 
-  # The tree builder puts a few ungated registers on the tree that feeds the
-  # clock gates, whose root lies at the clock pin. Only leaves of the register
-  # tree are taken, or a macro would be clocked from the root.
-  set leaf_drivers {}
-  foreach register_name $register_names {
-    set leaf [[[$block findInst $register_name] findITerm CLK] getNet]
-    if {![string match *_regs [$leaf getName]]} {
-      continue
+  set branch ""
+  foreach entry [lrange $nearest 0 199] {
+    set leaf [[[lindex $entry 1] findITerm CLK] getNet]
+    lassign [leaf_branch $leaf] candidate source
+    if {$source eq $root_name && [llength [$candidate getBTerms]] == 0} {
+      set branch $candidate
+      break
     }
-    set driver [driver_of $leaf]
-    lassign [$driver getLocation] x y
-    lappend leaf_drivers [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $driver]
   }
-  if {![llength $leaf_drivers]} {
+  if {$branch eq ""} {
     utl::error FLW 935 "no register leaf near $macro_name"
   }
-  set leaf_driver [lindex [lsort -integer -index 0 $leaf_drivers] 0 1]
-  set branch [[$leaf_driver findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "sram_clock_buffer_$index"]
+  set buffer [odb::dbInst_create $block $leaf_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $branch
@@ -51,7 +80,7 @@ foreach tap $sram_clock_taps {
   set step [expr {([$macro getOrient] eq "MY" ? 2.5 : -2.5) * $micron}]
   $buffer setLocation [expr {int($pin_x + $step)}] [expr {int($pin_y - $micron)}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 932 "$macro_name clocked by sram_clock_buffer_$index from [$branch getName]"
+  utl::info FLW 932 "$macro_name clocked by sram_clock_buffer_$index from [$branch getName] beside [[lindex $entry 1] getName]"
   incr index
 }
 global_connect

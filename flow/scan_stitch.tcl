@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set database [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 set buffer_master [$database findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$database findMaster AND2x2_ASAP7_75t_L]
 set core_right [[$block getCoreArea] xMax]
 
 # The port that clocks a net, through clock gates, buffers and inverters
@@ -158,19 +159,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
     puts $report "$chain [$flop getName]"
   }
 
-  # Scan output buffer beside the pin, in place of the RTL's tie
+  # Scan output gate beside the pin, in place of the RTL's tie. It passes the
+  # chain only while scan_en is high, so the output stays low in functional
+  # mode as the RTL's tie holds it.
   set output_net [$scan_out getNet]
   remove_drivers $output_net
   set pin_y [[$scan_out getBBox] yMin]
-  set output_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  $output_buffer setLocation [expr {$core_right - 4 * $micron}] $pin_y
-  $output_buffer setPlacementStatus PLACED
-  [$output_buffer findITerm A] connect $link
-  [$output_buffer findITerm Y] connect $output_net
+  set output_gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  $output_gate setLocation [expr {$core_right - 4 * $micron}] $pin_y
+  $output_gate setPlacementStatus PLACED
+  [$output_gate findITerm A] connect $link
+  [$output_gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$output_gate findITerm Y] connect $output_net
 
   utl::info FLW 921 "scan chain $chain: [llength $flops] flops"
 }
 close $report
 
-# The new buffers join the supply nets.
+# The new cells join the supply nets.
 global_connect

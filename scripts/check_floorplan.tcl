@@ -185,7 +185,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend loads $iterm
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master] || [string match scan_out_gate_* [$inst getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend loads {*}[scan_loads $output]

@@ -30,6 +30,7 @@ function_job=$!
 # FLOW THROUGH PLACEMENT
 step place make place FLOW_VARIANT=ci
 step floorplan_check_fails make check-floorplan-fails FLOW_VARIANT=ci
+step placement_check_fails make check-placement-fails FLOW_VARIANT=ci
 step early signoff run signoff/fcrsp_sched.toml --early build/flow/results/asap7/fcrsp_sched/ci/3_place.odb --out "$out/early"
 
 echo "== function"

@@ -1,0 +1,292 @@
+Project checks
+==============
+
+Sign-off judges the block, but three things that the requirements ask for are
+outside it: a scan shift through every chain, a four-state simulation in which
+no control output is unknown after reset, and the targets that sign-off does
+not measure. We run each on one database of the flow, by default
+``6_final.odb``, so the same scripts serve the placed database now and the
+routed one later. The make fragment is ``scripts/checks.mk``.
+
+=========================== ==================================================
+Make target                 What it runs
+=========================== ==================================================
+``scan-shift``              Netlist, cell models, chain trace and the shift simulation
+``xcheck``                  Netlist, cell models and the reset simulation
+``targets``                 One timing session at SS, one at FF, then the database figures
+``checks``                  All three
+``scan-shift-fails``        The shift check on a netlist with broken chains, which must fail
+``xcheck-fails``            The reset check on a netlist with an unknown ``xc_valid``, which must fail
+``targets-fails``           The database figures on a misplaced pin and on too much SLVT, which must read MISS
+``checks-fail-cases``       All three failure cases
+=========================== ==================================================
+
+=================== ============================================ ===========================
+Variable            Meaning                                      Default
+=================== ============================================ ===========================
+``CHECKS_DB``       Database under check                         ``6_final.odb`` of the flow
+``CHECKS_SPEF``     Parasitics for timing                        ``6_final.spef`` with the final database, otherwise placement estimates
+``CHECKS_VARS``     Flow settings written by ORFS ``vars``       ``vars.tcl`` of the flow
+``CHECKS_OUT``      Folder of every output                       ``build/checks``
+=================== ============================================ ===========================
+
+Gate-level models
+-----------------
+
+Both simulations run the netlist that OpenROAD writes from the database, less
+taps, fill and decaps, which have no signal pins. The cell models are written
+into the build folder by Yosys from the Liberty files that the flow reads at
+SS (``scripts/cell_models.tcl``), so each cell behaves as its Liberty function
+says and nothing of the kit is kept in the repository. Every flop model is a
+plain edge-triggered register without an initial value, so it starts unknown
+in Icarus.
+
+The clock gates have a state table rather than a function, and Yosys skips
+them. ``scripts/icg_models.v`` models every ICG cell of both Vt flavours as a
+latch that is open while CLK is low and holds ENA or SE, ANDed with CLK. A cell
+that has no model stops elaboration, so the check fails rather than leaving it
+out. The SRAM macros use the project's models in ``models/``, whose read data
+is unknown after a cycle without an access.
+
+Note that SDFH has only an inverted output (QN = !(SE ? SI : D)), so every
+chain inverts once per flop.
+
+Scan shift
+----------
+
+``scripts/scan_shift.tcl`` traces each chain in the database from
+``scan_in[i]`` through buffers and inverters to SI pins, from each flop's QN to
+the next SI, and on to ``scan_out[i]``. It counts the flops and the inversions
+and fails on a net that reaches no SI or more than one, a chain that ends on
+another port, a loop, or a scan flop that is on no chain.
+
+The testbench ``scripts/scan_shift.sv`` then holds ``test_mode`` and
+``scan_en`` at 1 as the shift mode's case analysis does, keeps ``rst_n`` and
+``presetn`` released (in shift they are ordinary inputs) and all functional
+inputs low, and runs ``clk`` and ``pclk`` in phase at 10 ns. It shifts a
+pattern 256 bits longer than the longest chain into all 16 chains, a one that
+walks across the chains in the first 16 cycles and random bits after it.
+
+Pass rule: once the first bit can have reached the end of chain i, the value
+of ``scan_out[i]`` after each rising edge equals the bit that was shifted in
+``length`` edges before it, inverted when the chain's inversion count is odd,
+and is never unknown. Each chain is reported by number with its length, its
+inversion count, the bits compared and the bits that were wrong or unknown.
+
+Failure case: ``tests/cases/scan_chain_break.tcl`` swaps the SI pins of the
+100th flops of chains 3 and 4 and opens the SI pin of the 200th flop of chain
+11 in a copy of the database. The netlist written from that copy is checked
+against the chains of the intact database, and ``scan-shift-fails`` passes
+only if exactly chains 3 and 4 read wrong bits and chain 11 reads unknown
+bits.
+
+Reset with unknowns
+-------------------
+
+The testbench ``scripts/xcheck.sv`` runs the same netlist and models in
+Icarus. Every input is idle (no valid offered, ``mac_ready`` and ``xc_ready``
+high, no APB access, ``scan_en`` and ``test_mode`` low), ``clk`` runs at
+1.136 ns and ``pclk`` at 10 ns. ``rst_n`` and ``presetn`` are low from time
+zero. Sampling starts after eight ``pclk`` cycles, when both synchronizers and
+the registers behind them have taken the reset, and goes on for 200 ``clk``
+cycles of reset and 3,000 after both resets are released together, which
+covers the 256-cycle sweep and the reload.
+
+Every output is sampled at each falling edge of ``clk``:
+
+=================== =============================== ==========================================
+Output              Class                           May be unknown
+=================== =============================== ==========================================
+``mac_valid``       control                         never
+``mac_sof``         control                         never
+``mac_eof``         control                         never
+``cpl_ready``       control                         never
+``xo_ready``        control                         never
+``xc_valid``        control                         never
+``apb_pready``      control                         never
+``apb_pslverr``     control                         never
+``scan_out``        0 in functional mode            never
+``mac_data``        data of the MAC link            while ``mac_valid`` is low
+``mac_empty``       data of the MAC link            while ``mac_valid`` is low
+``xc_xid``          data of the close link          while ``xc_valid`` is low
+``apb_prdata``      APB read data                   while ``apb_pready`` is low, sampled at ``pclk``
+=================== =============================== ==========================================
+
+A data output may be unknown only where the interface ties it to a valid or
+ready, because a transfer takes place only at an edge where both are high.
+Pass rule: no unknown or floating value in any sample that the table does not
+allow, and every control output sampled at least once. The testbench prints
+each output with its samples and unknown samples.
+
+Failure case: ``tests/cases/xcheck_lost_reset.tcl`` follows ``xc_valid`` back
+through buffers to its register and opens that register's D pin in a copy of
+the database, so the register never leaves the unknown state.
+``xcheck-fails`` passes only if ``xc_valid`` is reported unknown. It looks for
+``xc_valid`` by name, because the intact netlist already fails on
+``scan_out``.
+
+Targets
+-------
+
+``scripts/targets.tcl`` runs three times. The ``slow`` and ``fast`` sessions
+each load one corner's Liberty, the database, the flow's layer parasitics and
+either the SPEF or placement estimates, and the functional SDC. The third reads
+the database alone, takes the lists that the timing sessions left, and prints
+every target and the total. Each target is one line
+``TARGET name value limit verdict``, and the last line is ``TARGETS: n pass,
+m miss, k reported``. A figure that cannot be measured (a missing file or
+report line, an unread line of the slew report, a crash) ends the script with
+an error, while a miss alone does not.
+
+Logic cells below are the standard cells other than taps, fill and decaps.
+Taps count in the standard-cell area, and fill and decaps count nowhere.
+
+=========================== =================================================== ======================
+Target                      Measure                                             Rule
+=========================== =================================================== ======================
+``slvt_share_pct``          Logic cells whose master ends in ``_SL``            at most 35%
+``utilization_pct``         Standard-cell and macro area over the core          reported, 53% at the floorplan
+``cell_utilization_pct``    Standard-cell area over the core less the macros    reported
+``hold_buffer_area_pct``    Cells named ``hold*`` by repair and HB cells, over  at most 10%
+                            the standard-cell area
+``instances_per_plan``      Logic cells over the plan's 48,000                  0.75 to 1.25
+``b0_touched_pct``          B0 hold endpoints and data pins over 100 ps, over   at most 3%
+                            logic cells and macros
+``pins_off_edge``           Ports off their edge (north ``mac_*``, south        0
+                            ``cpl_*``, ``xo_*``, ``xc_*``, west APB, clocks
+                            and resets, east ``scan_*`` and ``test_mode``)
+``clk_insertion_*_ps``      Shortest and longest latency of ``clk`` per corner  reported
+``clk_skew_*_ps``           Their difference                                    reported
+=========================== =================================================== ======================
+
+The B0 projection raises hold uncertainty to 15 ps (B0's 10 ps and 5 ps of
+margin for extraction) and collects every endpoint with negative hold slack,
+first with ``scan_en`` and ``test_mode`` held by the SDC and then with both
+free, at SS and at FF. It adds every pin over 100 ps of slew at either corner,
+leaving out pins on clock nets, whose limit does not change in B0 and whose
+tree is frozen. The utilization is reported rather than judged, because repair
+adds cells after the floorplan, where the floorplan check holds the 53%.
+
+Until the tree is built the ``clk`` port drives the sinks directly, and a
+propagated clock on that one net would put every sink several nanoseconds
+late. On such a database the clocks stay ideal, as in the flow's placement
+repair, and the clock lines read ``ideal``. Once the port drives only buffers
+or inverters, the clocks are propagated.
+
+Failure cases: ``tests/cases/pin_wrong_edge.tcl`` moves ``mac_valid`` to the
+south edge and ``tests/cases/slvt_swap.tcl`` swaps every second LVT cell to its
+SLVT twin, each in a copy of the database. ``targets-fails`` runs the database
+session on each copy with the timing lists of the intact database, and passes
+only if ``pins_off_edge`` reads 1 and MISS with ``mac_valid`` named, and
+``slvt_share_pct`` reads MISS.
+
+Run on the placed database
+--------------------------
+
+We ran every target on a copy of the ``base`` variant's ``3_place.odb`` as
+the flow wrote it at 15:58 UTC, in the checkout at commit 12490ea, with
+OpenROAD on 4 threads.
+
+========================= ================================================== ======== ======
+Make target               Result                                             Time     Exit
+========================= ================================================== ======== ======
+``targets``               4 pass, 1 miss, 6 reported                         75 s     0
+``scan-shift``            16 chains pass, 1,686 shift cycles                 302 s    0
+``xcheck``                ``scan_out`` unknown, FAIL                         40 s     2
+``scan-shift-fails``      chains 3 and 4 wrong, chain 11 unknown, as meant   282 s    0
+``xcheck-fails``          ``xc_valid`` unknown, as meant                     43 s     0
+``targets-fails``         ``mac_valid`` off its edge, SLVT 52.23%, both MISS 108 s    0
+========================= ================================================== ======== ======
+
+The times include the netlist and the cell models for each target, and
+``targets-fails`` includes a run of ``targets``. Other flow runs shared the
+machine. Most of the shift check is the Icarus simulation itself, 4.6 minutes
+for 1,686 cycles.
+
+The chains hold 1,429 or 1,430 flops (chains 0 to 14, ``clk``) and 181 flops
+(chain 15, ``pclk``), 21,624 in all, with no buffer or inverter between flops,
+so each inverts once per flop.
+
+=========================== =============== ============ ========
+Target                      Value           Limit        Verdict
+=========================== =============== ============ ========
+``slvt_share_pct``          4.46            35           PASS
+``utilization_pct``         56.5            53 at start  reported
+``cell_utilization_pct``    43.7                         reported
+``hold_buffer_area_pct``    0.00            10           PASS
+``instances_per_plan``      2.05 (98,309)   0.75 to 1.25 MISS
+``b0_touched_pct``          0.22 (221)      3            PASS
+``pins_off_edge``           0               0            PASS
+``clk`` insertion and skew  ideal                        reported
+=========================== =============== ============ ========
+
+The B0 figure on this database rests on ideal clocks and comes before hold
+repair, which the flow runs after the tree. All 219 hold endpoints are at FF:
+96 in ``u_cpl_intake``, 51 in ``u_xo_port``, 51 macro inputs on the login
+context and 21 on the exchange banks. The two pins over 100 ps are at SS.
+
+The instance count is twice the plan's estimate, as "Implementation notes"
+explains in its section "Outline", so that target stays a miss.
+
+The reset check fails on ``scan_out``. "Interface of fcrsp_sched" gives it
+as 0 in functional mode (section "Ports"), but after stitching each ``scan_out[i]`` is the buffered QN of
+the last flop of chain i, and 15 of the 16 last flops are data registers
+without reset (for example ``u_rsp_pool.g_ring[216].entry[8]`` at the end of
+chain 0). Only chain 13 ends on a register with reset. Every other output is
+known throughout::
+
+  scan_out     0 in functional mode    3200 samples,  3200 unknown, first at cycle 0, FAIL
+  final values: ... scan_out xx1xxxxxxxxxxxxx
+
+Either the interface must allow an unknown ``scan_out`` outside scan test, or
+the outputs must be gated in functional mode. The check stays as it is until
+one of the two is decided.
+
+Run on a trial clock tree
+-------------------------
+
+No ``4_cts.odb`` had been written when these runs were made. To run the
+propagated-clock branch of ``targets`` and to simulate through clock buffers,
+we ran ``targets``, ``scan-shift`` and ``xcheck`` once more on a copy of a
+trial clock tree built on the same placement outside the flow, before any hold
+repair. Its figures describe that trial only.
+
+=========================== ======================= =========================
+Figure                      SS                      FF
+=========================== ======================= =========================
+``clk`` insertion           444.4 to 616.2 ps       273.6 to 371.6 ps
+``clk`` skew                171.8 ps                98.0 ps
+B0 hold endpoints           3,257                   10,143
+Data pins over 100 ps       3,465                   1,572
+=========================== ======================= =========================
+
+``b0_touched_pct`` read 12.84% (13,608) and MISS, as it must before hold
+repair, and most of the pins over 100 ps are SE pins on ``scan_en`` and the
+clock gates' ENA pins. The shift passed on all 16 chains, and the reset check
+failed on ``scan_out`` alone, as on the placed database. The three targets
+took 162, 370 and 63 s.
+
+What the checks leave out
+-------------------------
+
+* Both simulations are zero-delay. Shift timing and hold on the chains are
+  left to sign-off's timing in the shift mode.
+* The chain expectation comes from the same database as the netlist, so the
+  shift proves that the written netlist and the cell functions carry every
+  chain as traced, with scan enable, test mode and the clock gates working, not
+  that the chain order is the intended one. The floorplan check holds the
+  chain structure.
+* ``clk`` and ``pclk`` are in phase in the shift simulation, and the two
+  resets are asserted and released together in the reset check. Each reset
+  alone is the testbench's subject.
+* With idle inputs no valid and no ``apb_pready`` rises, so the rules for
+  ``mac_data``, ``mac_empty``, ``xc_xid`` and ``apb_prdata`` were never
+  exercised in the run above. The SRAM content after power-up stays unknown,
+  as the interface states.
+* The B0 projection counts endpoints and pins, not the cells that would fix
+  them. One instance can be counted twice, and one endpoint can need several
+  cells.
+* The band of 0.75 to 1.25 around the planned count is our own choice, since
+  the plan gives only an estimate.
+* The failure cases of ``targets`` reuse the timing lists of the intact
+  database, because neither fault changes timing.

@@ -1,0 +1,77 @@
+set block [ord::get_db_block]
+
+# CLOCK GATE SPLITTING
+# The gated nets hold from 9 to 292 registers. The tree builder puts buffers
+# below the large gates only, and then delays every other branch to match
+# them, which lengthens the whole tree. Each gate is copied until every copy
+# drives at most one cluster of registers, so that every gate sits at the leaf
+# level like a leaf buffer. The copies share the enable and test-enable nets,
+# and each is placed at the centre of its registers.
+set split_limit 20
+
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc place_at_centre {inst sinks} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set x [expr {int(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2)}]
+  set y [expr {int(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [$inst getName]
+  }
+}
+set index 0
+set split_gates 0
+foreach gate_name [lsort $gates] {
+  set gate [$block findInst $gate_name]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $split_limit} {
+    continue
+  }
+  set groups [split_sinks $sinks $split_limit]
+  place_at_centre $gate [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] "clock_gate_split_$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "clock_gate_split_net_$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $copy $group
+    incr index
+  }
+  incr split_gates
+}
+utl::info FLW 936 "$split_gates clock gates split into $index more copies of at most $split_limit registers"
