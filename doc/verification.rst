@@ -88,6 +88,14 @@ Checks
        login that holds responses is passed over after that
    * - Pool capacity
      - A second fill of the pool holds as many completions as the first
+   * - ID return queue
+     - With ``xc_ready`` held low, exactly ten frames end and the link then
+       stops. The frame builder holds eight IDs for return and two closes
+       ("FC-NVMe target response scheduler", section "Frame builder")
+   * - Stimulus timing
+     - In the ``weights`` run the second completion of each pair must be
+       taken on its planned cycle, so a sweep across the pick cannot slip
+       without failing the run
 
 Measurements
 ------------
@@ -141,7 +149,9 @@ Runs
 ----
 
 The cycle counts are ``clk`` cycles of one run on the RTL with ``LOGINS`` at
-48, 94,787 in all. The sign-off bench check simulates the whole set in 8.5 s.
+48, 99,004 in all. The sign-off bench check reported 10.2 s of simulation for
+the whole set. Run one after another on the same machine, the set took 10.9 s
+before the changes in "Mutants" below and 11.7 s after them.
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +177,10 @@ The cycle counts are ``clk`` cycles of one run on the RTL with ``LOGINS`` at
        login whose macro word was never programmed (weight 0 in RTL
        simulation) alone, then against a login of weight 1. Random traffic
        with most logins idle, then held backlogs checked for strict round
-       robin, on every login of weight 1, on random sets and on sets within 16
-       neighbouring logins
-     - 15,218
+       robin, on every login of weight 1, on random sets, on sets within 16
+       neighbouring logins, and on each run of eight neighbouring logins
+       appended from the top, so that a refill wraps to the bottom of the run
+     - 18,009
    * - ``append``
      - Bursts of 2 and 8 completions for one login on consecutive cycles with
        the credit at 0, in one bank and across banks. An append landing at
@@ -181,8 +192,9 @@ The cycle counts are ``clk`` cycles of one run on the RTL with ``LOGINS`` at
      - Random ``mac_ready`` and ``xc_ready``, one low cycle in eleven, random
        valid gaps on ``cpl_valid`` and ``xo_valid`` and between open beats,
        full-rate inputs against a stalling link, credit of 6 with random
-       R_RDY delays
-     - 9,629
+       R_RDY delays. ``xc_ready`` low in stretches of 1 to 40 cycles, then
+       held low until the link stops, twice
+     - 11,055
    * - ``banks``
      - Completions alternating over bank b and bank b+3 while opens hit
        bank b, and opens and completions at full rate into bank b, for each of
@@ -248,12 +260,15 @@ The faults are numbered as in the design review.
    * - P2
      - ``append``, ``weights``
      - Append swept across the pick for one- and two-entry lists, and every
-       login picked twice with two credits at once, so that a second pick of
-       a stale head shows as a frame for an exchange with nothing pending
+       login picked twice with two credits at once, its second completion
+       placed so that the append lands one cycle before, on and after the
+       pick. A second pick of a stale head shows as a frame for an exchange
+       with nothing pending
    * - P3
      - ``gaps``
-     - Random and one-in-eleven readies, with hold checks on both sent links.
-       Each beat and each returned ID is checked exactly once
+     - Random and one-in-eleven readies, and ``xc_ready`` held low until the
+       ID return queue is full, with hold checks on both sent links. Each
+       beat and each returned ID is checked exactly once
    * - P4
      - ``banks``
      - Alternating banks under opens. A lost result leaves a response that
@@ -317,6 +332,96 @@ The faults are numbered as in the design review.
      - ``ersp``, ``errors``
      - Fused bit and 22-bit bytes moved from the two-beat open, and open races
 
+Mutants
+-------
+
+The figures come from the sign-off mutant check, run with the bench
+(``signoff run signoff/fcrsp_sched.toml --only lock,design,bench,mutants -j
+4``) before and after the bench changes below. Both runs drew the same
+mutants.
+
+========= ======================== ======================== =======================
+Draw      Before                   After                    Still surviving
+========= ======================== ======================== =======================
+all       27 of 30 caught (90%)    28 of 30 caught (93%)    19, 27
+control   18 of 20 caught (90%)    20 of 20 caught (100%)   none
+========= ======================== ======================== =======================
+
+The control draw also held one mutant (108, a clock gate enable) that the
+check proved equivalent and replaced.
+
+Three survivors showed gaps in the bench:
+
+* Mutant 20 lets the refill search of logins 16 to 23 select login 22
+  together with a lower backlogged login when no backlogged login follows the
+  last winner. No run ever had a refill wrap to the bottom of such a run of
+  eight logins with several of them backlogged. The ``weights`` run now
+  backlogs each run of eight neighbouring logins, appended from the top, so
+  the top login is refilled alone and sent first and the next refill wraps.
+* Mutant 99 keeps login 18's head fields when an append meets the pick that
+  empties its list, so the popped entry would be sent again. The ``weights``
+  run was meant to place that append one cycle before, on and after the pick,
+  but it set the R_RDY only three cycles ahead, so every earlier placement
+  fell on the first free cycle, two cycles after the pick. Only the
+  ``append`` run hit the case, and only for login 5. The R_RDY is now set ten
+  cycles ahead, and the run fails if a completion is not taken on its planned
+  cycle.
+* Mutant 105 stops the ID return queue behind ``xc_xid`` from ever popping. No
+  run held ``xc_ready`` low long enough for a second ID to arrive while the
+  first waited, so the queue was never used. The ``gaps`` run now holds
+  ``xc_ready`` low in stretches and until the link stops.
+
+Each of the three was also planted by hand in a copy of the RTL outside the
+repository and failed the changed run. The two new checks were seen to fail
+the same way, the return queue check with the queue cut to seven IDs (nine
+frames) and the timing check with the R_RDY set three cycles ahead again.
+
+Mutants 19 and 27 are equivalent. Mutant 19 inverts bit 22 of the write kept
+in slot 3 of bank 4's write queue, and mutant 27 clears bit 2 of the slot
+index for an open in the intake's copy of bank 7's queue, which matters only
+when that index is 4. Neither can act, because a bank's write queue never
+holds more than three writes. A write enters only while the writes queued and
+the lookups in flight to that bank stay at most four ("FC-NVMe target response
+scheduler", section "Lookup issue and the bank port"). A queued write stays
+unperformed only in a cycle in which a lookup reads the bank, and that lookup
+is itself in flight. Working through every mix of responding write, close and
+open under that rule gives at most three writes after any edge, so slot 3 is
+never filled and the index never reaches 4. A simulation of all twelve runs
+with a probe on every bank's queue and its copy in the intake, kept outside
+the repository, found at most three entries.
+
+Coverage
+--------
+
+The sign-off coverage check (``signoff run signoff/fcrsp_sched.toml --only
+coverage -j 4``), run on the bench with the changes above, took 96 s.
+
+========= =================== =========
+Measure   Covered             Bar
+========= =================== =========
+Lines     906 of 910 (99.6%)  90%
+Branches  446 of 448 (99.6%)  90%
+========= =================== =========
+
+Both missed branches are in ``apb_regs``. One raises the request of a new
+access only after the acknowledge of an earlier one has fallen, and the
+other lets the core finish an access that an APB reset has withdrawn. Each
+needs an APB reset to meet the core while it still works on the access, a
+window of a few ``clk`` cycles that the ``apb_reset`` run does not force.
+
+Gate-level runs
+---------------
+
+The sign-off gate-level check (``signoff run signoff/fcrsp_sched.toml --only
+gatesim -j 4``) was run on the synthesized netlist that the flow had written
+(``1_2_yosys.v``), with the bench as changed above. All twelve runs passed
+from each of three random starts and from all ones, 48 runs in all, and the
+synthesized half of the check took 213 s (70 s of it to convert the netlist).
+In the ``weights`` and ``reset`` runs the never-programmed logins ran with
+the words found at the start (weights 255, 117, 56 and 108) and were checked
+against them. The final netlist did not exist yet, so the other half of the
+check failed on the missing database and is still to be run.
+
 What is not covered
 -------------------
 
@@ -336,7 +441,8 @@ What is not covered
 * ``LOGINS`` other than the default.
 * The address and data of the crossing being cleared by an APB reset can only
   show when the core takes the request late. The ``apb_reset`` run checks the
-  outcome but does not force that timing.
+  outcome but does not force that timing. The two branches that coverage
+  misses belong to it (see "Coverage").
 * The weight-0 case depends on the context macro powering up with weight 0,
   which holds in RTL simulation. From the random starts of gate-level runs
   the login runs with whatever weight it finds, and the run then checks that

@@ -236,6 +236,7 @@ module fcrsp_sched_tb;
   bit         rrdy_auto      = 1'b1;
   int         rrdy_delay     = 10;
   int         rrdy_span      = 0;
+  bit         stretching     = 1'b0;
 
   // apb
   bit         apb_done       = 1'b0;
@@ -1226,11 +1227,16 @@ module fcrsp_sched_tb;
     while (model.life[first] != X_PENDING ||
            model.life[second] != (both_before ? X_PENDING : X_OPEN)) @(negedge clk);
     wait_clk(8);
-    r = cycle + 3;
+
+    // The R_RDY is set far enough ahead that the earliest offset is still to come.
+    r = cycle + 10;
     rrdy_at(r);
     rrdy_at(r + 1);
     if (!both_before) complete(second, r + longint'(offset));
     while (model.life[second] == X_OPEN || model.life[second] == X_PENDING) @(negedge clk);
+    if (!both_before && model.rsp_edge[second] != r + longint'(offset))
+      fail($sformatf("login %0d: second completion taken %0d cycles from its R_RDY, planned %0d",
+                     login, model.rsp_edge[second] - r, offset));
     sof_delay = int'(sof_at[first] - r);
   endtask
 
@@ -1254,6 +1260,19 @@ module fcrsp_sched_tb;
     wait_quiet();
   endtask
 
+  // The backlog is released one credit a cycle and checked for strict round robin.
+  task automatic release_backlog(int entries);
+    wait_inputs_done();
+    wait_clk(30);
+    order_last   = -1;
+    order_frames = 0;
+    order_on     = 1'b1;
+    give_rrdy(entries);
+    wait_quiet();
+    order_on = 1'b0;
+    if (order_frames != entries) fail($sformatf("round robin checked over %0d of %0d frames", order_frames, entries));
+  endtask
+
   // Random sets of logins of weight 1 with a held backlog, in round robin. The
   // first sets are spread over all logins, the rest kept within 16 neighbours,
   // so that the search past the last winner wraps onto nearby logins.
@@ -1274,15 +1293,21 @@ module fcrsp_sched_tb;
         for (int j = 0; j < 3; j++) void'(exchange(l, K_STATUS));
         entries += 3;
       end
-      wait_inputs_done();
-      wait_clk(30);
-      order_last   = -1;
-      order_frames = 0;
-      order_on     = 1'b1;
-      give_rrdy(entries);
-      wait_quiet();
-      order_on = 1'b0;
-      if (order_frames != entries) fail($sformatf("round robin checked over %0d of %0d frames", order_frames, entries));
+      release_backlog(entries);
+    end
+
+    // Every run of eight neighbouring logins, appended from the top. The top
+    // login alone is refilled and sent first, so the next refill wraps to the
+    // bottom of the run with all of it backlogged.
+    for (int first = 0; first < nlogins; first += 8) begin
+      entries   = 0;
+      order_arm = 1'b1;
+      for (int l = ((first + 7 < nlogins) ? first + 7 : nlogins - 1); l >= first; l--) begin
+        if (l == 3 || l == 6) continue;
+        for (int j = 0; j < 3; j++) void'(exchange(l, K_STATUS));
+        entries += 3;
+      end
+      release_backlog(entries);
     end
   endtask
 
@@ -1329,15 +1354,7 @@ module fcrsp_sched_tb;
           void'(exchange(l, K_STATUS));
           entries++;
         end
-    wait_inputs_done();
-    wait_clk(30);
-    order_last   = -1;
-    order_frames = 0;
-    order_on     = 1'b1;
-    give_rrdy(entries);
-    wait_quiet();
-    order_on = 1'b0;
-    if (order_frames != entries) fail($sformatf("round robin checked over %0d of %0d frames", order_frames, entries));
+    release_backlog(entries);
     sparse_round_robin(6 + (nlogins + 15) / 16);
   endtask
 
@@ -1466,8 +1483,57 @@ module fcrsp_sched_tb;
     for (int i = 0; i < 150; i++) void'(exchange(rnd_range(0, 15), K_MIX));
     wait_quiet();
 
+    // ID return held off in stretches while frames flow
     set_ready_modes(R_HIGH, 0, R_HIGH, 0);
+    cpl_gap_pct = 10;
+    xo_gap_pct  = 10;
+    stretching  = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < 150; i++) void'(exchange(rnd_range(0, 15), K_MIX));
+        wait_inputs_done();
+        stretching = 1'b0;
+      end
+      begin
+        while (stretching) begin
+          xc_mode = R_LOW;
+          wait_clk(rnd_range(1, 40));
+          xc_mode = R_HIGH;
+          wait_clk(rnd_range(1, 12));
+        end
+      end
+    join
+    wait_quiet();
+    cpl_gap_pct = 0;
+    xo_gap_pct  = 0;
+
+    return_queue_full(20);
+    return_queue_full(12);
     rrdy_span = 0;
+  endtask
+
+  // With xc_ready held low the frame builder fills its return queue of eight
+  // and then holds two closes, so exactly ten frames end before the link stops.
+  task automatic return_queue_full(int count);
+    bit [31:0] frames_before;
+    int quiet;
+    int guard;
+    xc_mode = R_LOW;
+    frames_before = model.frames;
+    for (int i = 0; i < count; i++) void'(exchange(rnd_range(0, 15), K_MIX));
+    wait_inputs_done();
+    quiet = 0;
+    guard = 0;
+    while (quiet < 100 && guard < 5000) begin
+      @(negedge clk);
+      quiet = (mac_valid || in_frame) ? 0 : quiet + 1;
+      guard++;
+    end
+    if (model.frames - frames_before != 32'd10)
+      fail($sformatf("%0d frames ended while xc_ready was held low, expected 10", model.frames - frames_before));
+    if (!xc_valid) fail("xc_valid low while returned IDs wait");
+    xc_mode = R_HIGH;
+    wait_quiet();
   endtask
 
   task automatic alternate_banks(int bank_a, int bank_b, int count);
