@@ -18,7 +18,17 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff_bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff_function
+
+# SIGN-OFF
+# The whole flow to GDS, then the sign-off command and the project's own
+# checks. Both run even when the other fails.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory checks checks-fail-cases || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

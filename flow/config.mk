@@ -67,8 +67,8 @@ export SLEW_MARGIN        = 40
 
 # CLOCK TREE
 # The tree is built without non-default rules, which are known to stop
-# repair_timing after the tree (ODB-0445). The post-tree script gives the trunk
-# its double spacing once repair is done.
+# repair_timing after the tree (ODB-0445). The trunk gets its double spacing
+# before global routing.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL    = $(FLOW_DIR)cts_prepare.tcl
 export POST_CTS_TCL   = $(FLOW_DIR)cts_repair.tcl
@@ -83,6 +83,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)route_prepare.tcl
 
 # FINISH
 # The fakeram macros have no layout of their own, so the GDS holds their

@@ -95,6 +95,34 @@ source $::env(BLOCK_FLOW_DIR)/synth_free_test_inputs.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF DRIVE
+# A few leaves spread over their cluster's full diameter, or loaded by a macro's
+# clock buffer, reach up to 160 ps at SS, against sign-off's 60 ps at TT
+# (about 75 ps at SS). Such a leaf buffer is made larger, in two steps.
+proc leaf_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+  set master [[ord::get_db] findMaster $to]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [[$inst getMaster] getName] eq $from
+        && [leaf_slew $inst] > 75.0} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  utl::info FLW 938 "$resized leaf buffers over 75 ps at SS resized from $from to $to"
+  estimate_parasitics -placement
+}
+
 puts "After the tree, before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -112,37 +140,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
-
-# CLOCK ROUTING RULE
-# Trunk and branch nets of both trees get double spacing. Leaf nets keep the
-# default rule, because their register pins are reached on M1 to M3.
-create_ndr -name clock_double_space -spacing {M2:2X M3:2X M4:2X M5:2X M6:2X M7:2X}
-set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
-set spaced 0
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set leaf 0
-  set next {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match SDFH* [$master getName]]} {
-      set leaf 1
-    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  lappend pending {*}$next
-  if {!$leaf} {
-    assign_ndr -ndr clock_double_space -net [$net getName]
-    incr spaced
-  }
-}
-utl::info FLW 933 "$spaced clock nets get double spacing"

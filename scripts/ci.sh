@@ -24,7 +24,7 @@ step() {
 }
 
 # FUNCTION, BESIDE THE FLOW
-signoff run signoff/fcrsp_sched.toml --only lock,design,bench,mutants -j 6 --out "$out/function" > "$out/function.log" 2>&1 &
+signoff run signoff/fcrsp_sched.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/function" > "$out/function.log" 2>&1 &
 function_job=$!
 
 # FLOW THROUGH PLACEMENT

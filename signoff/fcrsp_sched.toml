@@ -1,10 +1,13 @@
 include = "signoff/fcrsp_sched.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/fcrsp_sched/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fcrsp_sched/base/6_final.odb"
-gds = "build/flow/results/asap7/fcrsp_sched/base/6_final.gds"
+synth = "build/flow/results/asap7/fcrsp_sched/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/fcrsp_sched/$variant/6_final.odb"
+gds = "build/flow/results/asap7/fcrsp_sched/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
