@@ -54,7 +54,7 @@ Wing                 Macros from the west (orientation)
 ==================== ========================================================
 West, from 2.16 um   bank 0 (MY), bank 1 (R0), bank 2 (MY), bank 3 (R0),
                      pool 0 A (MY), pool 0 B (R0), pool 0 C (MY), context 0 (R0)
-East, to 468.70 um   context 1 (MY), pool 1 A (R0), pool 1 B (MY), pool 1 C (R0),
+East, to 459.00 um   context 1 (MY), pool 1 A (R0), pool 1 B (MY), pool 1 C (R0),
                      bank 4 (MY), bank 5 (R0), bank 6 (MY), bank 7 (R0)
 ==================== ========================================================
 
@@ -220,36 +220,63 @@ the south edge (``tests/cases/floorplan_rotated_macro.tcl``), and
 (``tests/cases/unmatched_constraint.sdc``). Each passes only if its check
 fails and names the fault.
 
-First placement
----------------
+Placement
+---------
 
-The first placement of the full RTL, on 8 cores:
+The placement at 48 logins (run r6, RTL of 12490ea, flow of 01f79ac), on 8
+cores:
 
 ==================================== =======================
 Figure                               Value
 ==================================== =======================
-Placed instances                     106,951 (101,394 cells, 5,541 taps, 16 macros)
-Standard-cell area                   16,313 um2
-Utilization (cells, taps, macros)    55.9%
-SLVT share                           3.3% of instances
-Setup WNS / TNS at SS, ``func``      +6.9 ps / 0 ps
-Global route estimate                no overflow, 26% usage, 1.13 m of wire
-Synthesis, floorplan, placement      3.2, 2.4 and 18.5 minutes
+Placed instances                     103,780 with taps and macros
+Standard-cell area                   15,657 um2
+Utilization (cells, taps, macros)    56.5%
+SLVT share                           4.2% of instances
+Setup WNS / TNS at SS, ``func``      +19.9 ps / 0 ps
 ==================================== =======================
 
 The timing is an estimate: clocks are ideal, parasitics are placement
-estimates, and the macros have a typical view only. The worst paths are in
-the RTL, not the floorplan:
+estimates, and the macros have a typical view only. The worst paths run from
+``mac_ready`` through the 32-bit increments of the frame builder's
+``frames_sent`` and ``ersps_sent`` counters (+19.9 ps), and from the pool's
+read queue to the scheduler's deficits (+76 ps). Both are limited by logic
+depth in the RTL, not by the floorplan.
 
-* From the pool's read queue (``u_rsp_pool.queue_read``) to the scheduler's
-  refill flag, 25 levels at +6.9 ps, with the read-valid bit buffered out to
-  every login's eligibility.
-* From ``mac_ready`` through a 32-bit ripple increment to the frame builder's
-  ``frames_sent`` and ``ersps_sent`` counters, at +40 ps.
-* From the picked login (``u_dwrr_pick.pick_login``) to the response sequence
-  number of each frame slot, at +55 ps.
+Clock tree
+----------
 
-The placement at 48 logins (run r4) had a functional setup WNS of +60.6 ps at
-SS. The clock tree and global route of that placement are described in the
-run records. The tree does not yet close hold, and detailed routing has not
-been run.
+Most registers sit behind one of 779 clock gates, which drive from 9 to 292
+registers. The tree builder gives every gated net a subtree and then delays
+the other branches to match the deepest one, so before any change the
+register arrivals spread by 130 ps and hold repair could not finish (run r4).
+We shape the tree in three steps around the stock builder:
+
+* Before the tree, every gate that drives more than 20 registers is copied
+  until each copy drives at most 20 registers placed together
+  (``flow/clock_gate_split.tcl``), so that every gate sits at leaf level. The
+  copies share the enable. The 171 large gates become 948.
+* The sixteen macro clock pins are taken off the net before the tree and
+  hung afterwards on a BUFx4 of their own at the pin edge, fed from the ungated
+  net above the leaf of the nearest register on the same clock.
+* After the tree, a leaf buffer whose sinks see more than 75 ps at SS is made a
+  BUFx8, and a BUFx12 if needed, for sign-off's 60 ps at TT.
+
+Clock wires are estimated on M5. The tree builder gets no routing rule,
+because with one the repair after the tree stops (ODB-0445). The trunk and
+branch nets get double spacing before global routing
+(``flow/route_prepare.tcl``). The SDC is read again after the tree, because the
+port delays count from the mean register arrival, and setup and hold are then
+repaired at SS and FF with the HB delay cells allowed.
+
+The r6 tree, after repair, with placement parasitics:
+
+==================================== =======================
+Figure                               Value
+==================================== =======================
+Setup WNS at SS, flow SDC            +3.5 ps
+Hold WNS, flow SDC                   +7.0 ps
+Hold cells inserted                  7,182
+==================================== =======================
+
+The routed figures are in the run records and the README.
