@@ -30,7 +30,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes a scan flop and the 16 chains are stitched after global placement; the RTL ties scan_out low, and the layout gates each chain out with scan_en, so it is low in functional mode too"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["mac_empty[0]", "mac_empty[1]"]
+reason = "every frame is a whole number of 4-byte words, so mac_empty is only ever 0 or 4"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses"
+
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[32]", "cpl_data[33]", "cpl_data[34]", "cpl_data[35]", "cpl_data[36]", "cpl_data[37]", "cpl_data[38]", "cpl_data[39]", "cpl_data[40]", "cpl_data[41]", "cpl_data[42]", "cpl_data[43]", "cpl_data[44]", "cpl_data[45]", "cpl_data[46]", "cpl_data[47]", "cpl_data[48]", "cpl_data[49]", "cpl_data[50]", "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]", "cpl_data[55]", "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]"]
+reason = "completion DW1 (SQ head pointer and SQ ID) is reserved for this block and ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["xo_data[51]", "xo_data[52]", "xo_data[53]", "xo_data[54]", "xo_data[55]", "xo_data[56]", "xo_data[57]", "xo_data[58]", "xo_data[59]", "xo_data[60]", "xo_data[61]", "xo_data[62]", "xo_data[63]"]
+reason = "bits 63 to 51 of both open beats are reserved and ignored, as the interface states"
+
 # CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.u_sync.q"]
+reason = "the APB side sees whether the core is out of reset through a sync_2ff, to refuse accesses while it is not"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
@@ -39,9 +65,24 @@ reason = "asynchronous reset pins, each into the first stage of its reset_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the reset pins drive the logic directly and are timed as ordinary inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
+reason = "request and acknowledge of the APB crossing, each into a sync_2ff of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cross_addr", "u_apb_regs.cross_write", "u_apb_regs.cross_wdata"]
+reason = "address and data of an APB access, held from before request rises until acknowledge is seen; the core captures them only after request_seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_rdata"]
+reason = "read data, held from before acknowledge rises until request falls; apb_prdata loads it only after acknowledge_seen"
 
 [power]
 mode = "func"
