@@ -266,6 +266,18 @@ clock gates' ENA pins. The shift passed on all 16 chains, and the reset check
 failed on ``scan_out`` alone, as on the placed database. The three targets
 took 162, 370 and 63 s.
 
+Run on the r6 global route
+--------------------------
+
+The three checks then ran on ``5_1_grt.odb`` of run r6, in which each chain's
+output is gated by ``scan_en``. The shift passed on all 16 chains in 1,686
+cycles, and the reset check passed with all 13 control outputs known over
+3,200 cycles. The targets read 3.81% SLVT, 5.57% hold-cell area, 41 projected
+B0 touches (0.03%), no pin off its edge and 2.50 times the planned count
+(120,212 cells, MISS). The clock lines there are the spread of every clock
+pin's arrival, gates included, at 416.5 to 583.1 ps (SS), which is wider than
+the register skew that ``make figures`` reports from ``report_clock_latency``.
+
 What the checks leave out
 -------------------------
 

@@ -19,6 +19,13 @@ and a whole `signoff` run on the routed database are open. The figures below
 come from the runs named in each row. Every timing figure rests on the
 typical-only SRAM views and is an estimate.
 
+**RTL freeze** is declared at the RTL of 12490ea. On the globally routed r6
+netlist, `signoff`'s `equiv`, `rtl`, `gatesim`, `structure` and `crossings`
+checks pass, and setup and hold close in the flow, so no run calls for an RTL
+change. A later RTL change needs a reason from a report, a review or a failing
+test. The remaining miss that the RTL sets, the instance count, follows from
+the flops that the specification needs and stays listed.
+
 ## Targets and results
 
 | Target | Limit | Result | Run |
@@ -28,20 +35,21 @@ typical-only SRAM views and is an estimate.
 | Placed timing at SS | within about 5% of the period | WNS +19.9 ps, TNS 0 (`func`, ideal clocks) | r6 placement |
 | Transition | 150 ps data, 100 ps clock | No slew miss after repair at global route; clock pins over 75 ps at SS resized | r6 global route |
 | Clock pins at TT | 60 ps (sign-off) | 97.8 ps before leaf sizing, not yet measured after | r5 clock tree |
-| SLVT share | at most 35% of instances | 4.2% | r6 placement |
+| SLVT share | at most 35% of instances | 3.81% | r6 global route, `make targets` |
 | Outline | about 4.5:1 | core 456.84 by 101.52 um, 4.50:1 | r6 |
 | Utilization | 53% at the start | 54.2% at the floorplan (sizing), 56.5% placed, 63.0% after repair at global route | r6 |
 | Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge (`check_floorplan`) | r6 placement |
 | Layers | signals M1 to M7, M8 and M9 power | `MAX_ROUTING_LAYER` M7, grid on M8 and M9 | r6 |
 | Static IR drop | at most 3% per rail, 1.5 mW per macro | not yet measured (needs the routed database) | |
-| Hold buffers after B0 | at most 10% of cell area | 5.32% after the tree (A0, before B0) | r5 clock tree |
-| B0 disturbance | at most 3% of instances | 295 projected touches, 0.25% | r5 clock tree |
+| Hold buffers after B0 | at most 10% of cell area | 5.57% at global route (A0, before B0) | r6 global route, `make targets` |
+| B0 disturbance | at most 3% of instances | 41 projected touches, 0.03%, placement parasitics | r6 global route, `make targets` |
 | Zero FCP_RSP rate | 5 cycles a frame | 5 | bench `workload` |
 | ERSP rate | 7 cycles a frame | 7 | bench `workload` |
 | Idle latency | at most 12 cycles | 10 | bench `workload` |
 | Placed instances | about 48,000 | 103,780 (2.16 times), **miss** | r6 placement |
 | Synthesized cells | at most 96,000 | 92,139 | r6 synthesis |
-| Function | bench, coverage, mutants | 16 of 16 bench items, 99.6% lines and branches, 28 of 30 and 20 of 20 mutants | CI of 7f2568c |
+| Function | bench, coverage, mutants | 16 of 16 bench items, 99.6% lines and branches, 28 of 30 and 20 of 20 mutants | CI on a clean checkout of f7ff8c2 |
+| Netlist checks | `equiv`, `rtl`, `gatesim`, `structure`, `crossings` | all pass on the globally routed netlist in place of the final one | r6 global route |
 | Sign-off | `SIGNOFF PASS` | not yet run on a routed database | |
 
 ## Open items
@@ -54,12 +62,13 @@ typical-only SRAM views and is an estimate.
   intake queues (4,557). It stands in `signoff/pending`.
 * Clock-pin slew at TT after the leaf sizing, IR drop, power and the routed
   B0 projection are not yet measured.
-* The project's own checks (`make checks`) ran on the placed database and a
-  trial clock-tree database only. The four-state check found `scan_out`
-  unknown in functional mode there; each chain's output is now gated by
-  `scan_en` (from r6), and the check has not been run again since.
-* RTL freeze is not declared yet, because the routed sign-off run that could
-  call for RTL changes has not been made.
+* The project's own checks ran on the globally routed r6 database in place of
+  the final one: the scan shift through all 16 chains and the four-state reset
+  check pass, and the targets read as in the table. They have not run on a
+  final database.
+* Detailed routing of r6 reached 57,911 markers after its first pass and did
+  not finish in its session. Whether the trunk's spacing rule on M2 and M3
+  slows it has not been checked.
 
 ## Documents
 
