@@ -15,20 +15,17 @@ proc driver_of {net} {
 # it is gated, else the input of its leaf buffer. It also gives the port that
 # the clock comes from.
 proc leaf_branch {leaf} {
-  set driver [driver_of $leaf]
-  set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-  set branch [[$driver findITerm $input] getNet]
+  set branch ""
   set net $leaf
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [list $branch [$bterm getName]]
     }
     set driver [driver_of $net]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
+    set gate [string match ICG* [[$driver getMaster] getName]]
+    set net [[$driver findITerm [expr {$gate ? "CLK" : "A"}]] getNet]
+    if {$gate || $branch eq ""} {
       set branch $net
-    } else {
-      set net [[$driver findITerm A] getNet]
     }
   }
   utl::error FLW 937 "[$leaf getName] does not reach a clock port"

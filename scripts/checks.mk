@@ -28,6 +28,15 @@ checks-netlist:
 	CHECKS_DB=$(CHECKS_DB) CHECKS_NETLIST=$(CHECKS_OUT)/fcrsp_sched.v \
 	  $(CHECKS_OPENROAD) -log $(CHECKS_OUT)/gate_netlist.log scripts/gate_netlist.tcl
 
+# A damaged copy of the database, made by the case script of that name in
+# tests/cases, and its netlist
+define bad_netlist
+	CHECKS_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_CASES)/$(1).odb \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_CASES)/$(1).log tests/cases/$(1).tcl
+	CHECKS_DB=$(CHECKS_CASES)/$(1).odb CHECKS_NETLIST=$(CHECKS_CASES)/$(1).v \
+	  $(CHECKS_OPENROAD) scripts/gate_netlist.tcl
+endef
+
 # SCAN SHIFT
 # The chains are traced in the database, and the netlist must shift through
 # each of them as traced.
@@ -47,10 +56,7 @@ scan-shift: checks-netlist scan-chains
 # naming those three chains, against the chains of the intact database.
 scan-shift-fails: checks-netlist scan-chains
 	mkdir -p $(CHECKS_CASES)
-	CHECKS_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_CASES)/scan_chain_break.odb \
-	  $(CHECKS_OPENROAD) -log $(CHECKS_CASES)/scan_chain_break.log tests/cases/scan_chain_break.tcl
-	CHECKS_DB=$(CHECKS_CASES)/scan_chain_break.odb CHECKS_NETLIST=$(CHECKS_CASES)/scan_chain_break.v \
-	  $(CHECKS_OPENROAD) scripts/gate_netlist.tcl
+	$(call bad_netlist,scan_chain_break)
 	iverilog -g2012 -s scan_shift_tb -o $(CHECKS_CASES)/scan_shift.vvp \
 	  $(CHECKS_MODELS) $(CHECKS_CASES)/scan_chain_break.v scripts/scan_shift.sv
 	if vvp -n $(CHECKS_CASES)/scan_shift.vvp +chains=$(CHECKS_OUT)/scan_chains.txt > $(CHECKS_CASES)/scan_shift.log; then \
@@ -74,10 +80,7 @@ xcheck: checks-netlist
 # xc_valid.
 xcheck-fails: checks-netlist
 	mkdir -p $(CHECKS_CASES)
-	CHECKS_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_CASES)/xcheck_lost_reset.odb \
-	  $(CHECKS_OPENROAD) -log $(CHECKS_CASES)/xcheck_lost_reset.log tests/cases/xcheck_lost_reset.tcl
-	CHECKS_DB=$(CHECKS_CASES)/xcheck_lost_reset.odb CHECKS_NETLIST=$(CHECKS_CASES)/xcheck_lost_reset.v \
-	  $(CHECKS_OPENROAD) scripts/gate_netlist.tcl
+	$(call bad_netlist,xcheck_lost_reset)
 	iverilog -g2012 -s xcheck_tb -o $(CHECKS_CASES)/xcheck.vvp \
 	  $(CHECKS_MODELS) $(CHECKS_CASES)/xcheck_lost_reset.v scripts/xcheck.sv
 	if vvp -n $(CHECKS_CASES)/xcheck.vvp > $(CHECKS_CASES)/xcheck.log; then \
