@@ -85,6 +85,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)route_prepare.tcl
 
+# ROUTED REPAIR
+# Before the fill cells, the routed database is extracted, and where timing or
+# slew misses it is repaired and routed again incrementally. The flow drops
+# its repair margins at this stage, so they are passed under names of our own.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)eco.tcl
+export ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
 # FINISH
 # The fakeram macros have no layout of their own, so the GDS holds their
 # abstract cell only.

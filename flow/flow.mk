@@ -20,10 +20,15 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_LATE = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)'
 
+# Detailed routing runs alone on the machine and takes most of the flow's time,
+# so it gets 14 of the 15 cores. The count is pinned, so that a rebuild routes
+# the same way.
+ORFS_ROUTE = $(ORFS_LATE) NUM_CORES=14
+
 # TOOLS
 OPENROAD_BATCH = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth floorplan place cts route final figures check-floorplan check-floorplan-fails check-placement-fails placed-timing layout-image flow-clean
+.PHONY: synth floorplan place cts route final figures check-floorplan check-floorplan-fails check-placement-fails placed-timing layout-image flow-clean views
 
 synth:
 	$(ORFS) synth
@@ -103,7 +108,7 @@ cts: place
 	$(ORFS_LATE) cts
 
 route: cts
-	$(ORFS_LATE) route
+	$(ORFS_ROUTE) route
 
 final: route
 	$(ORFS_LATE) finish
@@ -127,3 +132,41 @@ figures:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# HAND-OFF VIEWS
+VIEWS_OUT ?= $(CURDIR)/build/views
+VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
+
+# GDS, netlist and SPEF come only with the final database. Another VIEWS_DB
+# gives the timing views and the abstract alone, on estimated parasitics
+# unless a VIEWS_SPEF is named.
+VIEWS_FINAL = $(filter $(FLOW_RESULTS)/6_final.odb,$(abspath $(VIEWS_DB)))
+VIEWS_SPEF ?= $(if $(VIEWS_FINAL),$(FLOW_RESULTS)/6_final.spef)
+VIEWS_FILES = fcrsp_sched_func.sdc fcrsp_sched_shift.sdc fcrsp_sched.lef \
+	fcrsp_sched_slow.lib fcrsp_sched_fast.lib fcrsp_sched_typical.lib \
+	$(if $(VIEWS_FINAL),fcrsp_sched.gds fcrsp_sched.v fcrsp_sched.spef)
+
+# The models are written without the input driving cell, because
+# write_timing_model adds the clock port's driver to every arc, and the chip
+# would then read hold at the outputs 10 to 24 ps too optimistic. Each corner
+# has a session of its own, because with several corners loaded the fast model
+# takes the slow corner's clock-to-output delay.
+views:
+	$(ORFS) vars
+	mkdir -p $(VIEWS_OUT)/work
+	rm -f $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
+	grep -v '^set_driving_cell' constraints/fcrsp_sched_func.sdc > $(VIEWS_OUT)/work/fcrsp_sched_func_model.sdc
+	for corner in slow fast typical; do \
+	  FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SPEF=$(VIEWS_SPEF) \
+	    VIEWS_SDC=$(VIEWS_OUT)/work/fcrsp_sched_func_model.sdc VIEWS_CORNER=$$corner VIEWS_OUT=$(VIEWS_OUT) \
+	    $(OPENROAD_BATCH) -log $(VIEWS_OUT)/work/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp constraints/fcrsp_sched_func.sdc constraints/fcrsp_sched_shift.sdc $(VIEWS_OUT)/
+	$(if $(VIEWS_FINAL),cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_OUT)/fcrsp_sched.gds)
+	$(if $(VIEWS_FINAL),cp $(FLOW_RESULTS)/6_final.v $(VIEWS_OUT)/fcrsp_sched.v)
+	$(if $(VIEWS_FINAL),cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_OUT)/fcrsp_sched.spef)
+	$(if $(VIEWS_FINAL),,echo "VIEWS: $(VIEWS_DB) is not the final database, so no GDS, netlist or SPEF was written")
+	for file in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_OUT)/$$file || { echo "VIEWS: $$file is missing or empty"; exit 1; }; \
+	done
+	echo "VIEWS: $(VIEWS_FILES) in $(VIEWS_OUT)"

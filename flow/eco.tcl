@@ -1,0 +1,102 @@
+set block [ord::get_db_block]
+
+# ROUTED PARASITICS
+# The kit has one extraction corner, so the same SPEF is read for both
+# timing corners. Read once, the fast corner would keep the slow delays.
+proc read_routed_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc routed_figures {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  utl::info FLW 940 [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
+    $label [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+}
+
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+read_routed_parasitics $spef
+report_tns
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+
+if {![routed_figures "After detailed routing"]} {
+  utl::info FLW 941 "No repair needed after detailed routing"
+  return
+}
+
+# REPAIR
+proc placement_snapshot {block} {
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+set before [placement_snapshot $block]
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells are legalized, so that the routed cells stay put.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a new, moved or resized cell loses its wires and is routed again.
+set rerouted 0
+set after [placement_snapshot $block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+utl::info FLW 942 "$rerouted nets routed again after repair"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {![design_is_routed]} {
+  utl::error FLW 943 "Nets are left unrouted after the repair"
+}
+
+read_routed_parasitics $spef
+report_tns
+routed_figures "After repair"
