@@ -45,15 +45,15 @@ Port timing
 The block's budgets at its pins, counted from the mean clock arrival at its
 registers:
 
-================================= ================ =====================
-Interface                         Ports            Budget outside block
-================================= ================ =====================
-MAC stream and R_RDY              ``mac_*``        400 ps
-Command receiver                  ``xo_*``, ``xc_*`` 450 ps
-Back-end completions              ``cpl_*``        600 ps
-APB                               ``apb_*``        4 ns on ``pclk``
-Scan                              ``scan_*``, ``test_mode`` 40% of the period
-================================= ================ =====================
+================================= ============================= =====================
+Interface                         Ports                         Budget outside block
+================================= ============================= =====================
+MAC stream and R_RDY              ``mac_*``                     400 ps
+Command receiver                  ``xo_*``, ``xc_*``            450 ps
+Back-end completions              ``cpl_*``                     600 ps
+APB                               ``apb_*``                     4 ns on ``pclk``
+Scan                              ``scan_*``, ``test_mode``     40% of the period
+================================= ============================= =====================
 
 Every input is registered at its pin, and every output comes from a register,
 except ``mac_ready`` and ``xc_ready``, which reach the output registers' load
@@ -91,3 +91,54 @@ VSS    49.36 + 43.2 k, k = 0 to 9                 27.76, 70.96
 
 The sign-off configuration lists the same points. If the chip's bumps land
 elsewhere, the drop must be judged again with their real positions.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views from the final database into
+``build/views`` (or the folder named by ``VIEWS_OUT``):
+
+=========================== ====================================================
+File                        Contents
+=========================== ====================================================
+``fcrsp_sched.gds``         Layout, the flow's final GDS
+``fcrsp_sched.lef``         Abstract with pins and whole-outline blockages
+``fcrsp_sched.v``           Netlist without physical-only cells
+``fcrsp_sched.spef``        Parasitics extracted by OpenRCX
+``fcrsp_sched_func.sdc``    Constraints of functional mode
+``fcrsp_sched_shift.sdc``   Constraints of scan shift
+``fcrsp_sched_slow.lib``    Timing model at SS, 0.63 V, 100 C
+``fcrsp_sched_fast.lib``    Timing model at FF, 0.77 V, 0 C
+``fcrsp_sched_typical.lib`` Timing model at TT, 0.70 V, 25 C
+=========================== ====================================================
+
+The target fails if any of these files is missing or empty. Its logs and the
+constraints that the models were written with are kept in ``work/`` under the
+output folder.
+
+* The timing models are of functional mode only. Each is written by
+  ``write_timing_model`` in an OpenROAD session that loads only its own
+  corner's cell Liberty, because with several corners loaded the fast model
+  takes the slow corner's clock-to-output delays.
+* Clocks are propagated and their source latency is zero. The insertion delay
+  of ``clk`` and ``pclk`` is in the clock pins' minimum and maximum clock-tree
+  arcs. The models carry no port delays, derates or clock uncertainty, so the
+  chip applies its own.
+* The models are written with no driving cell on the inputs, because
+  ``write_timing_model`` adds the clock port's driver to every arc. With the
+  ``BUFx4_ASAP7_75t_L`` of the block's SDC, the clock-to-output delays grew by
+  10 ps at FF and 24 ps at SS, and hold at the chip's receiving registers would
+  read that much better than it is.
+* The SRAM macros have a typical Liberty view only, which is loaded at every
+  corner, so all three models are estimates.
+* The SPEF comes from OpenRCX with the kit's single extraction corner. The same
+  parasitics are used for every model.
+
+For a trial on an earlier stage, ``VIEWS_DB`` names another database (and
+``VIEWS_SPEF`` a SPEF, if there is one). The target then writes the models, the
+abstract and the SDC only, without GDS, netlist or SPEF. Without a SPEF the
+parasitics are estimated from the global routes (or from placement, before
+global routing), and the log says that the models are estimates.
+
+So far the target has run only on the globally routed r6 database, with
+estimated parasitics. No views from a final database exist yet.
