@@ -219,7 +219,7 @@ Beat Bits        Content
 2    ``[63:48]`` OX_ID from the open
 2    ``[47:32]`` RX_ID, the exchange ID with bits ``[15:11]`` zero
 2    ``[31:0]``  Parameter 0
-3, 4 all        Zero FCP_RSP: zero
+3, 4 all         Zero FCP_RSP: zero
 3    ``[63:48]`` ERSP: status code and reserved byte, 0x0000
 3    ``[47:32]`` ERSP: IU length in words, 0x0008
 3    ``[31:0]``  ERSP: response sequence number (RSN)

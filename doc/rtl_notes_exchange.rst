@@ -177,19 +177,19 @@ writes, and every access while the core is in reset as seen through
 ``u_sync_core_reset``. All other accesses cross to ``clk`` through one
 four-phase handshake.
 
-================== ====== ============================================================
-Signal             Domain Rule
-================== ====== ============================================================
-``request``        pclk   Rises only while ``acknowledge_seen`` is low; cleared by the
-                          APB reset
-cross address/data pclk   Loaded at the setup edge of a crossing access, when
-                          ``request`` is low. Never reset
-``request_seen``   clk    ``u_sync_request``
-``acknowledge``    clk    Set when the access is done, cleared when ``request_seen``
-                          falls; cleared by the core reset
-``acknowledge_seen`` pclk ``u_sync_acknowledge``
-core read data     clk    Loaded before ``acknowledge`` rises, held while it is high
-================== ====== ============================================================
+==================== ====== ============================================================
+Signal               Domain Rule
+==================== ====== ============================================================
+``request``          pclk   Rises only while ``acknowledge_seen`` is low; cleared by the
+                            APB reset
+cross address/data   pclk   Loaded at the setup edge of a crossing access, when
+                            ``request`` is low. Never reset
+``request_seen``     clk    ``u_sync_request``
+``acknowledge``      clk    Set when the access is done, cleared when ``request_seen``
+                            falls; cleared by the core reset
+``acknowledge_seen`` pclk   ``u_sync_acknowledge``
+core read data       clk    Loaded before ``acknowledge`` rises, held while it is high
+==================== ====== ============================================================
 
 The core takes a request only while ``core_ready`` is set, so an access waits
 during the sweep. It captures the address and data at the edge at which it

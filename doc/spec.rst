@@ -31,7 +31,11 @@ Login context       login_ctx      Two 128x64 macros, read at pick, written from
 Scheduler           dwrr_pick      Per-login list state and its update stage, the pick, the credit
 Frame builder       frame_builder  Pick queue, beats to the MAC, close writes, ID return queue
 APB registers       apb_regs       APB slave in ``pclk``, holding registers, the crossing to ``clk``
-Wrappers            sram_256x64, sram_128x64, clock_gate, sync_2ff, reset_sync
+Wrappers            sram_256x64,
+                    sram_128x64,
+                    clock_gate,
+                    sync_2ff,
+                    reset_sync
 =================== ============== ==================================================================
 
 Memories and their words
@@ -53,16 +57,16 @@ no model of fakeram7_128x64, and the project keeps its own.
 
 Exchange row (64 bits):
 
-========== =============================================
-Bits       Field
-========== =============================================
-``[1:0]``  State: 0 free, 1 open, 2 responding, 3 unused
-``[8:2]``  Login
-``[24:9]`` OX_ID
+=========== =============================================
+Bits        Field
+=========== =============================================
+``[1:0]``   State: 0 free, 1 open, 2 responding, 3 unused
+``[8:2]``   Login
+``[24:9]``  OX_ID
 ``[40:25]`` SEQ_CNT
-``[41]``   Fused
+``[41]``    Fused
 ``[63:42]`` Bytes moved in 4-byte units
-========== =============================================
+=========== =============================================
 
 Pool entry (192 bits in columns A, B and C at the same row of one group):
 

@@ -45,16 +45,17 @@ limit::
   [INFO RSZ-0032] Inserted 8766 hold buffers.
   worst slack min -104.83
 
-==================================== =========== ========== ==========
-Figure (``make figures FIGURES_STAGE=cts``)  SS          FF         TT
-==================================== =========== ========== ==========
-Setup WNS / TNS                      +3.2 / 0    +294.7 / 0 +194.4 / 0
-Hold WNS                             -104.8      -79.1      -86.7
-Hold TNS                             -4,122      -10,930    -6,324
-Worst clock-pin slew                 124.4       99.6       98.9
-Hold cells, share of cell area       13,439, 7.61%
-Projected B0 touches (SS or FF)      1,099 hold endpoints + 467 slew pins, 1.3% of 116,291
-==================================== =========== ========== ==========
+=========================================== =========== ========== ==========
+Figure (``make figures FIGURES_STAGE=cts``) SS          FF         TT
+=========================================== =========== ========== ==========
+Setup WNS / TNS                             +3.2 / 0    +294.7 / 0 +194.4 / 0
+Hold WNS                                    -104.8      -79.1      -86.7
+Hold TNS                                    -4,122      -10,930    -6,324
+Worst clock-pin slew                        124.4       99.6       98.9
+Hold cells, share of cell area              13,439, 7.61%
+------------------------------------------- ---------------------------------
+Projected B0 touches (SS or FF)             1,099 hold endpoints + 467 slew pins, 1.3% of 116,291
+=========================================== =================================
 
 The diagnosis is incomplete. Three causes are seen:
 

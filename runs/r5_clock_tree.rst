@@ -22,8 +22,9 @@ Worst clock-pin slew (ps)            127.5      84.4       97.8
 ``clk`` insertion (ps)               161 to 196 100 to 124 122 to 150
 ``clk`` skew (ps)                    35.2       23.7       27.9
 Hold cells, share of cell area       9,474, 5.32%
+------------------------------------ --------------------------------
 Projected B0 touches (SS or FF)      279 hold endpoints + 52 slew pins, under 0.3% of 116,193
-==================================== ========== ========== ==========
+==================================== ================================
 
 Against r4 the hold misses after repair fell from -104.8 to -20.2 ps and the
 hold cells from 7.61% to 5.32% of the cell area. Global route had no overflow

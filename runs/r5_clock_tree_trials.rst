@@ -32,8 +32,11 @@ early net (r4).
 Run  Tree builder arguments, beyond the base set  Setup WNS Hold WNS   Hold misses   Hold TNS
 ==== ============================================ ========= ========== ============= =========
 A    none, gates not split                        stopped by an error of the trial script
+---- -------------------------------------------- --------------------------------------------
 B    ``-no_insertion_delay``, gates not split     stopped: no macro leaf found by net name
+---- -------------------------------------------- --------------------------------------------
 C    ``-no_insertion_delay -balance_levels``      stopped: no macro leaf found by net name
+---- -------------------------------------------- --------------------------------------------
 D    none, gates split                            -430.3    -82.7      3,780         -45.8 ns
 E    ``-no_insertion_delay``, gates split         -325.1    -112.0     6,740         -73.3 ns
 ==== ============================================ ========= ========== ============= =========
