@@ -3,10 +3,9 @@ set block [ord::get_db_block]
 # ROUTED PARASITICS
 # The kit has one extraction corner, so the same SPEF is read for both
 # timing corners. Read once, the fast corner would keep the slow delays.
-proc read_routed_parasitics {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_routed_parasitics {database spef} {
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads 1 -exit \
+    $::env(BLOCK_FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -24,7 +23,7 @@ proc routed_figures {label} {
 
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_2_route.spef
-read_routed_parasitics $spef
+read_routed_parasitics $::env(RESULTS_DIR)/5_2_route.odb $spef
 report_tns
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
@@ -42,10 +41,29 @@ proc placement_snapshot {block} {
   return $snapshot
 }
 
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  return $pins
+}
+
 set before [placement_snapshot $block]
+set pins_before [net_pins $block]
 global_route -start_incremental
+
+# The HB delay cells are kept for hold. As wire and slew buffers they cost
+# 70 to 85 ps each on the worst routed paths of r6.
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
 repair_design_helper
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_dont_use $delay_cells
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells are legalized, so that the routed cells stay put.
 set unchanged {}
@@ -64,24 +82,36 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Every net on a new, moved or resized cell loses its wires and is routed again.
-set rerouted 0
+# A net loses its wires and is routed again when its pins changed, or when one
+# of its cells is new, moved or resized.
 set after [placement_snapshot $block]
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    dict set changed $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name]}]
+  if {!$touched} {
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    set touched [expr {$pins ne [dict get $pins_before $name]}]
+  }
+  foreach iterm [$net getITerms] {
+    if {$touched} {
+      break
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+    set touched [dict exists $changed [[$iterm getInst] getName]]
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 utl::info FLW 942 "$rerouted nets routed again after repair"
@@ -97,6 +127,8 @@ if {![design_is_routed]} {
   utl::error FLW 943 "Nets are left unrouted after the repair"
 }
 
-read_routed_parasitics $spef
+set database $::env(RESULTS_DIR)/5_3_eco.odb
+write_db $database
+read_routed_parasitics $database $::env(RESULTS_DIR)/5_3_eco.spef
 report_tns
 routed_figures "After repair"
