@@ -170,7 +170,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $output_gate setPlacementStatus PLACED
   [$output_gate findITerm A] connect $link
   [$output_gate findITerm B] connect [[$block findBTerm scan_en] getNet]
-  [$output_gate findITerm Y] connect $output_net
+  set gated [odb::dbNet_create $block "scan_chain_${chain}_gated"]
+  [$output_gate findITerm Y] connect $gated
+
+  # Output buffer between the gate and the pin, as at every other port
+  set output_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  $output_buffer setLocation [expr {$core_right - 2 * $micron}] $pin_y
+  $output_buffer setPlacementStatus PLACED
+  [$output_buffer findITerm A] connect $gated
+  [$output_buffer findITerm Y] connect $output_net
 
   utl::info FLW 921 "scan chain $chain: [llength $flops] flops"
 }
