@@ -11,6 +11,11 @@ set_max_transition 150 [current_design]
 set_case_analysis 1 [get_ports scan_en]
 # Scan shift: test_mode high hands the resets straight from the pins to the logic.
 set_case_analysis 1 [get_ports test_mode]
+# Scan shift: the tester holds the core reset high. Every flop takes its scan
+# input and every reset is synchronous, so rst_n is captured nowhere in shift.
+# Left free, its path into the APB side's reset status synchronizer would carry
+# the 4 ns port budget into the 1.136 ns crossing bound.
+set_case_analysis 1 [get_ports rst_n]
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

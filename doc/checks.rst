@@ -116,7 +116,8 @@ A data output may be unknown only where the interface ties it to a valid or
 ready, because a transfer takes place only at an edge where both are high.
 Pass rule: no unknown or floating value in any sample that the table does not
 allow, and every control output sampled at least once. The testbench prints
-each output with its samples and unknown samples.
+each output with its samples and unknown samples, and marks a data output that
+was never qualified as not exercised rather than passed.
 
 Failure case: ``tests/cases/xcheck_lost_reset.tcl`` follows ``xc_valid`` back
 through buffers to its register and opens that register's D pin in a copy of
@@ -271,12 +272,36 @@ Run on the r6 global route
 
 The three checks then ran on ``5_1_grt.odb`` of run r6, in which each chain's
 output is gated by ``scan_en``. The shift passed on all 16 chains in 1,686
-cycles, and the reset check passed with all 13 control outputs known over
-3,200 cycles. The targets read 3.81% SLVT, 5.57% hold-cell area, 41 projected
+cycles, and the reset check passed with the 9 control outputs known over
+3,200 cycles (the 4 data outputs were not exercised, see below). The targets read 3.81% SLVT, 5.57% hold-cell area, 41 projected
 B0 touches (0.03%), no pin off its edge and 2.50 times the planned count
 (120,212 cells, MISS). The clock lines there are the spread of every clock
 pin's arrival, gates included, at 416.5 to 583.1 ps (SS), which is wider than
 the register skew that ``make figures`` reports from ``report_clock_latency``.
+
+Run on the r6 routed database
+-----------------------------
+
+``make checks checks-fail-cases`` then ran on the final database of r6 as it
+came from the router, without the routed repair (variant ``noeco``, with
+``CHECKS_DB`` and ``CHECKS_OUT`` pointed at it). The shift passed on all 16
+chains in 1,686 cycles, the reset check passed with the 9 control outputs
+known over 3,200 cycles, and each failure case failed as it must.
+
+=============================== ===================== =====================
+Target                          Global route          Routed
+=============================== ===================== =====================
+SLVT share                      3.81%                 3.81%
+Hold-cell area                  5.57%                 5.57%
+B0 hold endpoints at SS or FF   not recorded          225
+B0 data pins over 100 ps        not recorded          728
+B0 projected touches            41 (0.03%)            953 (0.79%)
+Instances against the plan      2.50, MISS            2.50, MISS
+Pins off their edge             0                     0
+=============================== ===================== =====================
+
+The B0 projection grows on the routed database because the extracted wires
+are slower than the global route's estimate, so more data pins cross 100 ps.
 
 What the checks leave out
 -------------------------

@@ -125,7 +125,8 @@ placement ``flow/scan_stitch.tcl`` stitches 16 chains:
 * A buffer beside each scan input drives the chain's first SI. Beside each
   scan output, an AND gate with ``scan_en`` takes the place of the RTL's tie
   cell, so that ``scan_out`` stays low in functional mode as the interface
-  states. SDFH has only QN, so every link inverts.
+  states, and a buffer drives the pin from the gate, as at every other port.
+  SDFH has only QN, so every link inverts.
 
 At 48 logins the clk chains hold 1,429 or 1,430 flops and the pclk chain
 181. ``reports/.../scan_chains.txt`` under the build folder lists each
@@ -151,7 +152,8 @@ MAC ports                    400 ps              4,000 ps
 ``cpl_*``                    600 ps              4,000 ps
 APB ports                    4,000 ps            4,000 ps
 Scan ports                   40% of the clock    4,000 ps
-``rst_n``, ``presetn``       bound of 1,136 ps   4,000 ps
+``rst_n``                    bound of 1,136 ps   held high
+``presetn``                  bound of 1,136 ps   4,000 ps
 ============================ =================== ===========
 
 The exceptions are the same in both modes, apart from the resets:
@@ -161,8 +163,12 @@ The exceptions are the same in both modes, apart from the resets:
   ``sync_2ff`` or in held data that one qualifies.
 * ``rst_n`` and ``presetn`` in ``func``: a zero input delay, the same bound and
   no hold check, because they only reach the first stage of their
-  ``reset_sync``. In ``shift``, ``test_mode`` hands them straight to the logic
-  and they are ordinary inputs.
+  ``reset_sync``. In ``shift``, ``test_mode`` hands them straight to the logic.
+  ``presetn`` is then an ordinary input. ``rst_n`` is held high by case
+  analysis, because every flop takes its scan input and every reset is
+  synchronous, so it is captured nowhere. Left free, its path into the APB
+  side's status synchronizer failed the crossing bound by 3.7 ns, which was
+  only the 4 ns port budget.
 
 The flow itself reads the functional SDC with ``scan_en`` and ``test_mode``
 released (``flow/synth_free_test_inputs.tcl``), so that the shift paths and the

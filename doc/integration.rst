@@ -65,8 +65,8 @@ Scan
 
 The block has 16 scan chains, with inputs ``scan_in[15:0]`` and outputs
 ``scan_out[15:0]`` on the east edge. Every flop is on a chain, and no chain
-mixes ``clk`` and ``pclk``. For shift, ``scan_en`` and ``test_mode`` are high
-and both clocks run at 100 MHz. With ``test_mode`` high the reset pins drive
+mixes ``clk`` and ``pclk``. For shift, ``scan_en`` and ``test_mode`` are high,
+``rst_n`` is held high and both clocks run at 100 MHz. With ``test_mode`` high the reset pins drive
 the internal resets directly. In functional mode both are low and
 ``scan_out`` is low.
 

@@ -125,6 +125,7 @@ module xcheck_tb;
   initial begin
     int cycle;
     int failed;
+    int idle;
     for (int index = 0; index < OUTPUTS; index++) begin
       samples[index] = 0;
       unknown[index] = 0;
@@ -154,10 +155,17 @@ module xcheck_tb;
     end
 
     // RESULT
+    // A data output that is never qualified in this run is reported as not
+    // exercised rather than passed.
     failed = 0;
+    idle = 0;
     for (int index = 0; index < OUTPUTS; index++) begin
       string verdict;
       verdict = ", PASS";
+      if (samples[index] == 0 && index >= 9) begin
+        verdict = ", not exercised";
+        idle++;
+      end
       if (unknown[index] > 0) begin
         verdict = $sformatf(", first at cycle %0d, FAIL", first_unknown[index]);
         failed++;
@@ -168,12 +176,13 @@ module xcheck_tb;
       $display("%-12s %-22s %5d samples, %5d unknown%0s", name[index], rule[index], samples[index], unknown[index], verdict);
     end
     $display("%-12s %-22s %5d samples, %5d unknown, %0s", "apb_prdata", "with apb_pready", prdata_samples, prdata_unknown,
-             (prdata_unknown > 0) ? "FAIL" : "PASS");
+             (prdata_unknown > 0) ? "FAIL" : (prdata_samples == 0) ? "not exercised" : "PASS");
+    idle += (prdata_samples == 0);
     failed += (prdata_unknown > 0);
     $display("final values: mac_valid %b cpl_ready %b xo_ready %b xc_valid %b apb_pready %b apb_pslverr %b scan_out %b",
              mac_valid, cpl_ready, xo_ready, xc_valid, apb_pready, apb_pslverr, scan_out);
     if (failed == 0) begin
-      $display("xcheck: PASS, %0d outputs known over %0d cycles", OUTPUTS + 1, cycle);
+      $display("xcheck: PASS, %0d outputs known over %0d cycles, %0d data outputs not exercised", OUTPUTS + 1 - idle, cycle, idle);
       $finish;
     end
     $display("xcheck: FAIL, %0d outputs unknown", failed);

@@ -64,12 +64,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into the first stage of its reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "with test_mode high the reset pins drive the logic directly and are timed as ordinary inputs"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
 reason = "request and acknowledge of the APB crossing, each into a sync_2ff of the other domain"
