@@ -120,6 +120,76 @@ foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
   estimate_parasitics -placement
 }
 
+# WIDE LEAVES
+# A leaf whose registers spread over about 100 um reached 110 ps at TT on the
+# routed r6 behind a BUFx12, which the placement estimate did not show. Such a
+# leaf is split in two across its longer side, and a copy of its buffer, fed
+# from the same net, drives the half farther from it.
+proc split_wide_leaf {block inst limit} {
+  set output [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(clkbuf|delaybuf)_} [[$iterm getInst] getName]]} {
+      return 0
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 4} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set micron [$block getDbUnitsPerMicron]
+  if {$width + $height <= $limit * $micron} {
+    return 0
+  }
+
+  # The half away from the buffer moves to the copy.
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [$inst getLocation] buffer_x buffer_y
+  set here [expr {$axis == 1 ? $buffer_x : $buffer_y}]
+  set middle [lindex $sorted $half $axis]
+  set far [expr {$here < $middle ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
+
+  set name [$inst getName]
+  set copy [odb::dbInst_create $block [$inst getMaster] "${name}_split"]
+  set net [odb::dbNet_create $block "[$output getName]_split"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 939 "$name split: [format %.1f [expr {double($width) / $micron}]] by [format %.1f [expr {double($height) / $micron}]] um, [llength $far] of [llength $sinks] sinks moved"
+  return 1
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    incr split [split_wide_leaf $block $inst 60]
+  }
+}
+utl::info FLW 944 "$split wide leaves split"
+global_connect
+estimate_parasitics -placement
+
 puts "After the tree, before repair"
 report_worst_slack -max
 report_worst_slack -min
