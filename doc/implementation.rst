@@ -188,6 +188,14 @@ Flow settings
   after repair.
 * Routing layers: signals on M2 to M7, clocks on M4 to M7. M8 and M9 carry only
   the grid. Clock wires are estimated with M5's resistance and capacitance.
+* Routed repair: before the fill cells (``PRE_FILLCELL_TCL``,
+  ``flow/eco.tcl``) the routed database is extracted in a separate OpenROAD
+  session and read at both corners. Only where setup, hold, slew or
+  capacitance misses, it is repaired with the flow's margins, the HB delay
+  cells kept for hold, the new and resized cells are legalized with the rest
+  locked, and the nets whose pins changed are routed again incrementally.
+* Detailed routing runs on 14 threads, because it takes most of the flow's
+  time and runs alone.
 
 Checks
 ------
@@ -266,7 +274,11 @@ We shape the tree in three steps around the stock builder:
   hung afterwards on a BUFx4 of their own at the pin edge, fed from the ungated
   net above the leaf of the nearest register on the same clock.
 * After the tree, a leaf buffer whose sinks see more than 75 ps at SS is made a
-  BUFx8, and a BUFx12 if needed, for sign-off's 60 ps at TT.
+  BUFx8, and a BUFx12 if needed, for sign-off's 60 ps at TT. A leaf whose
+  sinks span more than 60 um (width plus height) is then split across its
+  longer side, and a copy of its buffer on the same input net drives the far
+  half. The placement estimate hides the slew of such a leaf: on the routed
+  r6 they reached 110 ps at TT.
 
 Clock wires are estimated on M5. The tree builder gets no routing rule,
 because with one the repair after the tree stops (ODB-0445). The trunk and

@@ -6,27 +6,35 @@ in ps at SS (hold at the worse of SS and FF), with the flow's own SDC during
 the run and the functional SDC in the figures. Every figure rests on the
 typical-only SRAM views and is an estimate.
 
-==== ============ ======= ===== ========= ========= ====== ======== ======== ===========================
-Run  Stage        WNS     TNS   Hold WNS  Overflow  DRC    Area um2 Cells    RTL
-==== ============ ======= ===== ========= ========= ====== ======== ======== ===========================
-r1   placement    +6.9    0     n/a       0 (est.)  n/a    16,313   101,394  ``LOGINS`` 64, before 202f300
-r2   floorplan    n/a     n/a   n/a       n/a       n/a    14,374   89,416   202f300 with later edits
-r4   placement    +60.6   0     n/a       n/a       n/a    15,595   102,993* 5906046 and working tree of 06:39
-r4   clock tree   +3.2    0     -104.8    n/a       n/a    17,787   116,291  same
-r4   global route n/a     n/a   n/a       0         n/a    17,787   116,291  same
-r5   placement    +18.5   0     n/a       n/a       n/a    15,657   103,778* 12490ea
-r5   clock tree   +6.3    0     -20.2     n/a       n/a    18,119   116,193  12490ea, tree hooks of 01f79ac
-r5   global route n/a     n/a   n/a       0         n/a    n/a      115,955  same
-r5   detail route n/a     n/a   n/a       0         45,247 n/a      n/a      same, stopped after the first pass
-r6   placement    +19.9   0     n/a       n/a       n/a    15,657   103,780* 01f79ac (scan outputs gated)
-r6   clock tree   +3.5    0     +7.0      n/a       n/a    n/a      111,375* 7f2568c (leaf sizing)
-r6   global route +3.8    0     -0.6      0         n/a    18,675   125,681* 7f2568c (trunk rule)
-==== ============ ======= ===== ========= ========= ====== ======== ======== ===========================
+==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
+Run  Stage        WNS     TNS    Hold WNS  Overflow  DRC    Area um2 Cells    RTL
+==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
+r1   placement    +6.9    0      n/a       0 (est.)  n/a    16,313   101,394  ``LOGINS`` 64, before 202f300
+r2   floorplan    n/a     n/a    n/a       n/a       n/a    14,374   89,416   202f300 with later edits
+r4   placement    +60.6   0      n/a       n/a       n/a    15,595   102,993* 5906046 and working tree of 06:39
+r4   clock tree   +3.2    0      -104.8    n/a       n/a    17,787   116,291  same
+r4   global route n/a     n/a    n/a       0         n/a    17,787   116,291  same
+r5   placement    +18.5   0      n/a       n/a       n/a    15,657   103,778* 12490ea
+r5   clock tree   +6.3    0      -20.2     n/a       n/a    18,119   116,193  12490ea, tree hooks of 01f79ac
+r5   global route n/a     n/a    n/a       0         n/a    n/a      115,955  same
+r5   detail route n/a     n/a    n/a       0         45,247 n/a      n/a      same, stopped after the first pass
+r6   placement    +19.9   0      n/a       n/a       n/a    15,657   103,780* 01f79ac (scan outputs gated)
+r6   clock tree   +3.5    0      +7.0      n/a       n/a    n/a      111,375* 7f2568c (leaf sizing)
+r6   global route +3.8    0      -0.6      0         n/a    18,675   125,681* 7f2568c (trunk rule)
+r6   detail route -54.7   -1,719 +0.2      0         0      18,675   125,681* same, routed at 3760493
+r6   sign-off     -54.7   -1,719 +0.2      0         0      18,516   120,212  same, no routed repair (``noeco``)
+r6   repair       n/a     n/a    n/a       n/a       7,278  n/a      n/a      572f89f, stopped in its route
+==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
 The starred count is every instance, with taps and macros, from the ORFS
 metrics. The others are standard cells without taps or fill.
-The r5 detailed route was stopped after its first pass (45,247 markers, as
+The r6 detailed route ran on 14 threads, the rest on 8. Its slack is from
+OpenRCX at SS with the flow's SDC. The r6 sign-off row is ``signoff``'s own
+(``func`` at SS, hold at the worst corner of ``func``), with the cell area
+and placed cells as ``signoff`` counts them, and its DRC count is the kit
+deck's. The repair row's DRC figure is the router's marker count when the
+try was stopped. The r5 detailed route was stopped after its first pass (45,247 markers, as
 usual for a first pass on ASAP7) to give its cores to r6. The slack of the r6
 clock tree and global route is the flow's own, with the test inputs free, from
 the ORFS metrics.

@@ -11,64 +11,83 @@ SystemVerilog through OpenROAD-flow-scripts with the project's own Tcl. The
 block is flat, so it has one level, and no flat-timing script across levels
 is needed.
 
-![placed layout, run r6](runs/placed.png)
+![routed layout of run r6: macros, M5 and M7 wiring, M9 straps](runs/routed.png)
 
-**Status: not signed off.** The block is placed, clock-tree synthesized and
-globally routed (run r6, commit 7f2568c). Detailed routing of r6, fill, GDS
-and a whole `signoff` run on the routed database are open. The figures below
-come from the runs named in each row. Every timing figure rests on the
-typical-only SRAM views and is an estimate.
+**Status: not signed off.** Run r6 (RTL 12490ea, flow of 7f2568c through
+global routing, routed at 3760493) is routed clean and streamed to GDS. The
+whole `signoff` run on its final database, finished without the routed repair
+stage (variant `noeco`), with the constraints and configuration of c80a261,
+gave `SIGNOFF FAIL`. Every item that failed is now listed in
+`signoff/pending`: setup at SS by 54.7 ps, clock-pin slew at TT, three data
+pins 0.1 ps over the slew limit, and the scan outputs without a port buffer.
+The fixes for the next run are committed (routed repair stage, scan output
+buffers, split of wide clock leaves) and not yet run through the flow. Every
+timing and power figure rests on the typical-only SRAM views and is an
+estimate.
 
-**RTL freeze** is declared at the RTL of 12490ea. On the globally routed r6
-netlist, `signoff`'s `equiv`, `rtl`, `gatesim`, `structure` and `crossings`
-checks pass, and setup and hold close in the flow, so no run calls for an RTL
-change. A later RTL change needs a reason from a report, a review or a failing
-test. The remaining miss that the RTL sets, the instance count, follows from
-the flops that the specification needs and stays listed.
+**RTL freeze** is declared at the RTL of 12490ea. On the routed r6 database,
+`signoff`'s `equiv`, `rtl`, `gatesim`, `lvs`, `structure` and `crossings`
+checks pass, and no failure calls for an RTL change. A later RTL change needs
+a reason from a report, a review or a failing test. The remaining miss that
+the RTL sets, the instance count, follows from the flops that the
+specification needs and stays listed.
+
+The block is flat, so `signoff` judges one level and no flat-timing script
+across levels is needed.
 
 ## Targets and results
 
+Figures from `signoff` are from the whole run on the routed r6 database
+(`noeco`) unless the row says otherwise.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 880 MHz (1.136 ns), setup uncertainty 34 ps | Setup WNS +3.8 ps, TNS 0 at global route (flow SDC) | r6 global route |
-| Hold, A0 | 0 or better at SS and FF, uncertainty 5 ps | Hold WNS -0.6 ps at global route, before detailed routing | r6 global route |
-| Placed timing at SS | within about 5% of the period | WNS +19.9 ps, TNS 0 (`func`, ideal clocks) | r6 placement |
-| Transition | 150 ps data, 100 ps clock | No slew miss after repair at global route; clock pins over 75 ps at SS resized | r6 global route |
-| Clock pins at TT | 60 ps (sign-off) | 97.8 ps before leaf sizing, not yet measured after | r5 clock tree |
-| SLVT share | at most 35% of instances | 3.81% | r6 global route, `make targets` |
+| Core clock, setup | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: -54.7 ps at SS (79 endpoints, TNS -1.72 ns), +212 ps at TT, +279 ps at FF, **miss** | r6 sign-off |
+| Hold, A0 | 0 or better, uncertainty 5 ps | `func`: +14.9 ps SS, +6.0 ps TT, +0.2 ps FF | r6 sign-off |
+| Scan shift timing | 100 MHz, 40% port budgets | setup and hold met at every corner with `rst_n` held high (run of `slack` alone) | r6 sign-off, c80a261 |
+| Transition | 150 ps data, 100 ps clock | 3 data pins at 150.1 ps, **miss** | r6 sign-off |
+| Clock pins at TT | 60 ps | 110.2 ps on 21 of 21,624 pins, **miss**; clock skew 103 ps, insertion 483 ps at SS | r6 sign-off |
+| Port buffers | a buffer at every switching port | the 16 `scan_out` pins have none, **miss** | r6 sign-off |
+| DRC, LVS | clean | 0 violations; LVS passes (metal traced to cell pins, no device deck for ASAP7) | r6 sign-off |
+| Static IR drop | at most 3% per rail, 1.5 mW per macro | 2.96% (20.7 mV) | r6 sign-off |
+| Power | reported | 77.7 mW in the bench workload at TT, of which 64.1 mW in the SRAM macros | r6 sign-off |
+| SLVT share | at most 35% of instances | 3.81% | r6 routed, `make targets` |
+| Utilization | 53% at the start | 54.2% at the floorplan (sizing), 56.5% placed, 63.0% routed | r6 |
 | Outline | about 4.5:1 | core 456.84 by 101.52 um, 4.50:1 | r6 |
-| Utilization | 53% at the start | 54.2% at the floorplan (sizing), 56.5% placed, 63.0% after repair at global route | r6 |
-| Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge (`check_floorplan`) | r6 placement |
-| Layers | signals M1 to M7, M8 and M9 power | `MAX_ROUTING_LAYER` M7, grid on M8 and M9 | r6 |
-| Static IR drop | at most 3% per rail, 1.5 mW per macro | not yet measured (needs the routed database) | |
-| Hold buffers after B0 | at most 10% of cell area | 5.57% at global route (A0, before B0) | r6 global route, `make targets` |
-| B0 disturbance | at most 3% of instances | 41 projected touches, 0.03%, placement parasitics | r6 global route, `make targets` |
+| Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge | r6 routed, `make targets` |
+| Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | r6 sign-off |
+| Hold buffers after B0 | at most 10% of cell area | 5.57% (A0, before B0) | r6 routed, `make targets` |
+| B0 disturbance | at most 3% of instances | 953 projected touches, 0.79% | r6 routed, `make targets` |
 | Zero FCP_RSP rate | 5 cycles a frame | 5 | bench `workload` |
 | ERSP rate | 7 cycles a frame | 7 | bench `workload` |
 | Idle latency | at most 12 cycles | 10 | bench `workload` |
-| Placed instances | about 48,000 | 103,780 (2.16 times), **miss** | r6 placement |
-| Synthesized cells | at most 96,000 | 92,139 | r6 synthesis |
-| Function | bench, coverage, mutants | 16 of 16 bench items, 99.6% lines and branches, 28 of 30 and 20 of 20 mutants | CI on a clean checkout of f7ff8c2 |
-| Netlist checks | `equiv`, `rtl`, `gatesim`, `structure`, `crossings` | all pass on the globally routed netlist in place of the final one | r6 global route |
-| Sign-off | `SIGNOFF PASS` | not yet run on a routed database | |
+| Placed instances | about 48,000 | 120,212 without fill (2.50 times), **miss** | r6 sign-off |
+| Synthesized cells | at most 96,000 | 92,123 | r6 sign-off |
+| Function | bench, coverage, mutants | 16 of 16 bench items, 99.6% lines and branches, 28 of 30 mutants caught (93.3%) and 20 of 20 control mutants | r6 sign-off |
+| Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist | r6 sign-off |
+| Project checks | scan shift, reset check, targets | shift through 16 chains PASS, reset check PASS (9 control outputs; data outputs not exercised), targets as above | r6 routed, `make checks` |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: `slack`, `clocks`, `electrical` | r6 sign-off |
 
 ## Open items
 
-* Detailed routing, fill, GDS and the whole `signoff` run of r6 (the r5
-  detailed route was stopped after its first pass to free its cores).
-* The placed instance count is 2.16 times the plan's 48,000 at the least
+* Setup at SS misses by 54.7 ps on the routed database. The worst paths end
+  at the enables of the scheduler's clock gates, whose clock pins sit 116 ps
+  early in the tree, through two HB delay cells that repair at global route
+  used as buffers. The routed repair stage (`flow/eco.tcl`) reached +6.0 ps
+  before its incremental route, which was stopped with 7,278 markers after
+  three passes to free the machine. It has not produced a database yet.
+* Clock-pin slew at TT: 21 pins behind leaves that spread over about 100 um.
+  The tree script now splits such leaves (19 on r6's tree); not yet run.
+* The scan outputs now get a buffer after their gate; not yet run.
+* The three slew misses of 0.1 ps are left to the routed repair stage.
+* Hold at FF is +0.2 ps. B0's 10 ps hold uncertainty will need repair there.
+* The IR drop, 2.96% against 3%, leaves little margin.
+* The placed instance count is 2.50 times the plan's 48,000 at the least
   `LOGINS` (48). The flops that the specification needs set it: the pool's
   free-list ring (4,608), the scheduler's per-login state (5,084) and the
   intake queues (4,557). It stands in `signoff/pending`.
-* Clock-pin slew at TT after the leaf sizing, IR drop, power and the routed
-  B0 projection are not yet measured.
-* The project's own checks ran on the globally routed r6 database in place of
-  the final one: the scan shift through all 16 chains and the four-state reset
-  check pass, and the targets read as in the table. They have not run on a
-  final database.
-* Detailed routing of r6 reached 57,911 markers after its first pass and did
-  not finish in its session. Whether the trunk's spacing rule on M2 and M3
-  slows it has not been checked.
+* The hand-off views (`make views`) have run only on the global route, with
+  estimated parasitics.
 
 ## Documents
 
@@ -103,6 +122,7 @@ model` also needs rumur (Debian package `rumur`).
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, each from the database of the one before |
 | `make figures FIGURES_STAGE=cts` or `final` | Slack, clock, hold-cell and B0 figures of a stage at each corner |
 | `make checks`, `make checks-fail-cases` | The project's own checks on the final database, and their failure cases |
+| `make views` | Hand-off views from the final database: GDS, LEF, netlist, SPEF, SDC and a Liberty model per corner |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
 Outputs go to `build/`.
