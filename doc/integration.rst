@@ -140,5 +140,7 @@ abstract and the SDC only, without GDS, netlist or SPEF. Without a SPEF the
 parasitics are estimated from the global routes (or from placement, before
 global routing), and the log says that the models are estimates.
 
-So far the target has run only on the globally routed r6 database, with
-estimated parasitics. No views from a final database exist yet.
+The target has run on the final database of r6 as it came from the router
+(``make views FLOW_VARIANT=noeco``), with the OpenRCX SPEF, and wrote all nine
+files in about four minutes. That database misses setup at SS (see the
+README), so its models are not a signed-off hand-off.

@@ -86,8 +86,8 @@ Figures from `signoff` are from the whole run on the routed r6 database
   `LOGINS` (48). The flops that the specification needs set it: the pool's
   free-list ring (4,608), the scheduler's per-login state (5,084) and the
   intake queues (4,557). It stands in `signoff/pending`.
-* The hand-off views (`make views`) have run only on the global route, with
-  estimated parasitics.
+* The hand-off views (`make views`) were written from the routed r6 database,
+  which is not signed off.
 
 ## Documents
 
