@@ -116,6 +116,13 @@ parasitics and left them. The tree script now splits every leaf whose sinks
 span more than 60 um; run on r6's tree alone it takes 19 leaves, every one
 behind the 21 pins among them.
 
+The whole run was then repeated with ``--record`` on the same database and the
+constraints of c80a261. It failed on ``slack`` (``setup/func/SS`` only),
+``clocks`` and ``electrical`` as above, and every shift item passed (setup
++854 ps at SS). Its figures are in ``runs/signoff.csv``. The failing items
+were added to ``signoff/pending`` while that run was under way, and its
+verdict did not take them in.
+
 What was not run: the routed repair stage to its end, the views from a final
 database, and a sign-off run with the fixes of this record. The picture
 ``runs/routed.png`` was written by ``flow/layout_image.py`` from the final DEF

@@ -17,7 +17,8 @@ is needed.
 global routing, routed at 3760493) is routed clean and streamed to GDS. The
 whole `signoff` run on its final database, finished without the routed repair
 stage (variant `noeco`), with the constraints and configuration of c80a261,
-gave `SIGNOFF FAIL`. Every item that failed is now listed in
+gave `SIGNOFF FAIL` on `slack`, `clocks` and `electrical`, and its figures
+are recorded in `runs/signoff.csv`. Every item that failed is now listed in
 `signoff/pending`: setup at SS by 54.7 ps, clock-pin slew at TT, three data
 pins 0.1 ps over the slew limit, and the scan outputs without a port buffer.
 The fixes for the next run are committed (routed repair stage, scan output
@@ -44,7 +45,7 @@ Figures from `signoff` are from the whole run on the routed r6 database
 |---|---|---|---|
 | Core clock, setup | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: -54.7 ps at SS (79 endpoints, TNS -1.72 ns), +212 ps at TT, +279 ps at FF, **miss** | r6 sign-off |
 | Hold, A0 | 0 or better, uncertainty 5 ps | `func`: +14.9 ps SS, +6.0 ps TT, +0.2 ps FF | r6 sign-off |
-| Scan shift timing | 100 MHz, 40% port budgets | setup and hold met at every corner with `rst_n` held high (run of `slack` alone) | r6 sign-off, c80a261 |
+| Scan shift timing | 100 MHz, 40% port budgets | setup met by 854 ps or more, hold by 0.2 ps or more, at every corner, with `rst_n` held high | r6 sign-off |
 | Transition | 150 ps data, 100 ps clock | 3 data pins at 150.1 ps, **miss** | r6 sign-off |
 | Clock pins at TT | 60 ps | 110.2 ps on 21 of 21,624 pins, **miss**; clock skew 103 ps, insertion 483 ps at SS | r6 sign-off |
 | Port buffers | a buffer at every switching port | the 16 `scan_out` pins have none, **miss** | r6 sign-off |
