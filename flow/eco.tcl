@@ -41,13 +41,17 @@ proc placement_snapshot {block} {
   return $snapshot
 }
 
+proc pin_list {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    dict set pins [$net getName] [pin_list $net]
   }
   return $pins
 }
@@ -98,11 +102,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name]}]
-  if {!$touched} {
-    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-    set touched [expr {$pins ne [dict get $pins_before $name]}]
-  }
+  set touched [expr {![dict exists $pins_before $name] || [pin_list $net] ne [dict get $pins_before $name]}]
   foreach iterm [$net getITerms] {
     if {$touched} {
       break
