@@ -257,13 +257,7 @@ proc resize_for_slew {slew_margin} {
 }
 
 # SNAPSHOTS
-proc placement_snapshot {block} {
-  set snapshot [dict create]
-  foreach inst [$block getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $snapshot
-}
+source $::env(BLOCK_FLOW_DIR)/eco_procs.tcl
 
 proc unrouted_nets {block} {
   set nets [dict create]
@@ -312,33 +306,12 @@ b0_figures "After hold repair"
 
 # LEGALIZATION
 # Only new and resized cells are legalized, so that every other cell stays put.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $before
 
 # ROUTING
 # The tools already strip the wires of a net whose pins change. A net keeps
 # no wire either where one of its cells is new, moved or resized.
-set after [placement_snapshot $block]
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    dict set changed $name 1
-  }
-}
+set changed [changed_cells $block $before]
 set stripped 0
 set unrouted 0
 foreach net [$block getNets] {

@@ -33,13 +33,7 @@ if {![routed_figures "After detailed routing"]} {
 }
 
 # REPAIR
-proc placement_snapshot {block} {
-  set snapshot [dict create]
-  foreach inst [$block getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $snapshot
-}
+source $::env(BLOCK_FLOW_DIR)/eco_procs.tcl
 
 proc pin_list {net} {
   return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
@@ -76,32 +70,11 @@ unset_dont_use $delay_cells
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells are legalized, so that the routed cells stay put.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $before
 
 # A net loses its wires and is routed again when its pins changed, or when one
 # of its cells is new, moved or resized.
-set after [placement_snapshot $block]
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    dict set changed $name 1
-  }
-}
+set changed [changed_cells $block $before]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {

@@ -1,0 +1,45 @@
+# Procedures shared by the routed repair (flow/eco.tcl) and the B0 ECO
+# (flow/b0_eco.tcl): a snapshot of every cell's master, location and
+# orientation, legalization of changed cells only, and the cells that changed
+# between two snapshots.
+
+proc placement_snapshot {block} {
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Cells that are neither new nor resized are locked while the detailed placer
+# runs, so that only new and resized cells move.
+proc legalize_changed {block before} {
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Names of the cells that are new, moved or resized since the snapshot
+proc changed_cells {block before} {
+  set after [placement_snapshot $block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
