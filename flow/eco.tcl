@@ -3,12 +3,16 @@ set block [ord::get_db_block]
 # ROUTED PARASITICS
 # The kit has one extraction corner, so the same SPEF is read for both
 # timing corners. Read once, the fast corner would keep the slow delays.
-proc read_routed_parasitics {database spef} {
-  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads 1 -exit \
-    $::env(BLOCK_FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+proc read_spef_corners {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+proc read_routed_parasitics {database spef} {
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads 1 -exit \
+    $::env(BLOCK_FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  read_spef_corners $spef
 }
 
 proc routed_figures {label} {
@@ -57,6 +61,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set before [placement_snapshot $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
+# New and split nets take global-route estimates; every other net keeps its
+# extracted parasitics (r7's first repair ran new nets on wire-load models,
+# EST-0027).
+estimate_parasitics -global_routing
+read_spef_corners $spef
 
 # The HB delay cells are kept for hold. As wire and slew buffers they cost
 # 70 to 85 ps each on the worst routed paths of r6.
@@ -98,8 +107,48 @@ utl::info FLW 942 "$rerouted nets routed again after repair"
 # global route); a few gcells over are left to the detailed router.
 global_route -end_incremental -allow_congestion
 
+write_db $::env(RESULTS_DIR)/5_3_eco_unrouted.odb
+
+# The detailed router can stop on a pin of an untouched net that has lost its
+# access point next to a legalized cell (DRT-1231, r7's first routed repair:
+# a scan enable pin of u_frame_builder). The nets of that pin's cell then
+# lose their wires too, and routing starts again, at most five times.
+proc route_with_access_retry {block route_args} {
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(LOG_DIR)/5_3_eco_route_$attempt.log
+    set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
+    set stream [open $route_log]
+    set output [read $stream]
+    close $stream
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$pins eq {} || $attempt > 5} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 944 "No cell for the pin without access point: $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      utl::warn FLW 945 "Attempt $attempt: $pin had no access point; the nets of [$inst getName] are routed again"
+    }
+  }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+route_with_access_retry $block $route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
