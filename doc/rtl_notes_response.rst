@@ -161,8 +161,10 @@ queue has room. The return queue is the ``xc`` output register and seven
 entries behind it, so eight IDs in all. An ID enters it when ``close_done``
 pulses.
 
-``frames_sent`` and ``ersps_sent`` count at the edge where a frame's last beat is
-accepted. The RSN of each login is advanced when its ERSP is picked, which is
+``frames_sent`` and ``ersps_sent`` count one edge after the one where a frame's
+last beat is accepted, from a register, so that ``mac_ready`` does not enter
+their increment (an APB read in the cycle after the frame end still sees the
+old count). The RSN of each login is advanced when its ERSP is picked, which is
 also the order of its frames on the link. It is read in the pick cycle and
 written back one cycle later, with the written value forwarded to a pick of
 the same login at the next edge. ``SEQ_ID`` is taken from ``rsp_seq_id`` when

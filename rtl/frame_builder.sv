@@ -301,17 +301,27 @@ module frame_builder #(
   end
 
   // FRAME END
+  // The counters count a cycle after the frame end, from a register. The end
+  // follows mac_ready late in the cycle, and synthesis folds a count enable
+  // into the increment's carry chain, which then ran from the port to bit 31.
+  logic count_frame;
+  logic count_ersp;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
+      count_frame <= 1'b0;
+      count_ersp <= 1'b0;
       frames_sent <= '0;
       ersps_sent <= '0;
     end else begin
       free_valid <= frame_end;
-      if (frame_end) begin
+      count_frame <= frame_end;
+      count_ersp <= frame_end & slot_ersp[head];
+      if (count_frame) begin
         frames_sent <= frames_sent + 32'd1;
       end
-      if (frame_end & slot_ersp[head]) begin
+      if (count_ersp) begin
         ersps_sent <= ersps_sent + 32'd1;
       end
     end
