@@ -28,14 +28,19 @@ r7   placement    -26.9   -107   n/a       n/a       n/a    n/a      106,382  8e
 r7   clock tree   +2.4    0      +8.1      n/a       n/a    n/a      n/a      8eb1f6c (HB kept for hold)
 r7   global route failed  n/a    n/a       5 gcells  n/a    n/a      n/a      8d6609f, GRT-0116 after repair
 r7   global route -34.7   -141   +1.7      left      n/a    n/a      n/a      13e08a7 (repair in a hook)
-r7   detail route n/a     n/a    n/a       0         0      n/a      n/a      same, routed at ec9572e
+r7   detail route -18.1   -69    +3.4      0         0      n/a      n/a      same, routed at ec9572e
+r7   repair       +2.2    0      n/a       n/a       2,278  n/a      n/a      c3ae4c7, DRT-1231 at 17 min
+r7   repair       n/a     n/a    n/a       n/a       13,131 n/a      n/a      9a18561, stopped at its 4th start
+r7   sign-off     -12.8   -46    +3.4      0         0      18,785   121,111  9a18561, no routed repair (``noeco``)
+r7   rtl check    n/a     n/a    n/a       n/a       n/a    n/a      n/a      ``--only rtl`` at 9a18561: 6 of 6 pass
+r7   B0 trial     -9.9    n/a    +5.0      n/a       n/a    n/a      +952     same, B0 limits, before its route
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
 The starred count is every instance, with taps and macros, from the ORFS
 metrics. The others are standard cells without taps or fill.
 The r6 detailed route ran on 14 threads, the rest on 8. Its slack is from
-OpenRCX at SS with the flow's SDC. The r6 sign-off row is ``signoff``'s own
+OpenRCX at SS with the flow's SDC. The r6 and r7 sign-off rows are ``signoff``'s own
 (``func`` at SS, hold at the worst corner of ``func``), with the cell area
 and placed cells as ``signoff`` counts them, and its DRC count is the kit
 deck's. The repair row's DRC figure is the router's marker count when the
@@ -43,3 +48,9 @@ try was stopped. The r5 detailed route was stopped after its first pass (45,247 
 usual for a first pass on ASAP7) to give its cores to r6. The slack of the r6
 clock tree and global route is the flow's own, with the test inputs free, from
 the ORFS metrics.
+The r7 detail route row is the routed repair stage's own extraction before
+any repair (flow SDC). The r7 repair rows' DRC figure is the router's marker
+count when each try stopped (``runs/r7_routed_repair.rst``). The r7 B0 trial
+row is at SS for setup and at FF for hold with B0's constraints, on
+estimates for the changed nets, and its cell figure counts the cells added
+or resized.

@@ -19,77 +19,96 @@ the standard cells coloured by unit. Gates that synthesis renamed take the
 unit of most of their neighbours.
 
 **Status: neither stepping is signed off.** The last whole `signoff` run is
-that of r6 (RTL 12490ea, routed at 3760493, finished without the routed
-repair stage as variant `noeco`, constraints of c80a261): `SIGNOFF FAIL` on
-`slack`, `clocks` and `electrical`, recorded in `runs/signoff.csv`. Run r7
-(RTL c2af1df, flow of 13e08a7) takes the fixes of those misses and is routed
-clean (0 markers, 0 antenna violations), with its routed repair not yet run; at global route its setup at SS was 34.7 ps short (TNS
--141 ps) on the frame builder's statistics counters, three endpoints on
-placement parasitics (`runs/r7_global_route.rst`). The B0
-ECO scripts (`make b0`) ran on the routed r6 as a stand-in, up to their
-incremental route only. Every timing and power figure rests on the
-typical-only SRAM views and is an estimate.
+that of r7 (RTL c2af1df, routed at ec9572e, finished at 9a18561 without the
+routed repair stage as variant `noeco`), recorded in `runs/signoff.csv`:
+`SIGNOFF FAIL`, open on `slack` (setup at SS -12.8 ps on six endpoints of
+the frame builder's statistics counters) and `clocks` (110.7 ps at TT on six
+register clock pins against 60). It also failed `rtl`, because the counter
+change (216772a) was committed while it ran; `--only rtl` on a checkout of
+the netlist's own RTL passed 6 of 6 on the same database. Its two other
+`electrical` failures were pending rows with nothing left under them, now
+removed. The routed repair stage did not finish on r7: after any change this
+router routes the whole die again and stopped on pins of untouched nets that
+had lost their access points (`runs/r7_routed_repair.rst`). Run r8 (RTL
+216772a, counters counting a cycle after the frame end) is under way and has
+no routed database yet. B0 ran on r7's final database up to its incremental
+route only. Every timing and power figure rests on the typical-only SRAM
+views and is an estimate.
 
-**RTL freeze** was declared at the RTL of 12490ea. One change followed, with
+**RTL freeze** was declared at the RTL of 12490ea. Two changes followed. The first, with
 its reason from the r6 sign-off setup report at SS: the scheduler's head
 fields take a load enable instead of a clock gate (c2af1df), because the
 gate's enable, settled late by the append condition, failed setup against the
 gate's early clock pin on 22 gates and at least 29 of their split copies. Behaviour is
-unchanged and the bench passes. The frozen RTL is now that of c2af1df; a later
-change needs a reason from a report, a review or a failing test.
+unchanged and the bench passes. The second, with its reason from r7's
+routed setup report: the frame builder's statistics counters count one cycle
+after the frame end, from a register (216772a), since synthesis folded the
+late count enable from `mac_ready` into their carry chain; an APB read in the
+cycle after a frame end sees the old count, and the bench passes. The frozen
+RTL is now that of 216772a; a later change needs a reason from a report, a
+review or a failing test.
 
 The block is flat, so `signoff` judges one level and no flat-timing script
 across levels is needed.
 
 ## Targets and results
 
-A0 figures are from the whole `signoff` run on the routed r6 (`noeco`,
-recorded) unless the cell names another run. B0 figures are from the trial of
-`make b0` on that database (commit b4e4bd1), after its repair and before its
-detailed route, on estimated parasitics for the changed nets; B0 has no
-routed database yet.
+A0 figures are from the whole `signoff` run on r7 (`noeco`, finished at
+9a18561, recorded) unless the cell names another run; r6 figures are given
+where they show the change. B0 figures are from the trial of `make b0-repair`
+on r7's final database (at 216772a; flow/b0_eco.tcl of d5378f2), after its
+repair and before its detailed route, on estimated parasitics for the changed
+nets; B0 has no routed database yet. Records: `runs/r7_routed_repair.rst`.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: -54.7 ps (79 endpoints, TNS -1.72 ns), **miss**; +212 ps at TT, +279 ps at FF. r7 at global route: -34.7 ps (TNS -141 ps) | +2.9 ps (estimate) | A0 r6 sign-off, r7 global route (13e08a7); B0 trial |
-| Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func`: +14.9 ps SS, +6.0 ps TT, +0.2 ps FF | +15.9 ps SS, +5.0 ps FF (estimate) | r6 sign-off; B0 trial |
-| Scan shift timing | 100 MHz, 40% port budgets | setup met by 854 ps or more, hold by 0.2 ps or more, at every corner, `rst_n` held high | shift paths are held in the hold figures above | r6 sign-off; B0 trial |
-| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | 3 data pins at 150.1 ps, **miss** | 0 data pins over 100 ps (728 before); 9 clock pins over 100 ps at SS on the frozen r6 tree | r6 sign-off; B0 trial |
-| Clock pins at TT | 60 ps | 110.2 ps on 21 of 21,624 pins, **miss**; skew 103 ps, insertion 483 ps at SS | frozen | r6 sign-off |
-| Port buffers | a buffer at every switching port | the 16 `scan_out` pins have none, **miss** (r7 adds them) | frozen | r6 sign-off |
-| DRC, LVS | clean | 0 violations; LVS passes (metal traced to cell pins, no device deck for ASAP7) | not run | r6 sign-off |
-| Static IR drop | at most 3% per rail, 1.5 mW per macro | 2.96% (20.7 mV); the r7 grid gives 2.35% on the r6 placement (estimate, `runs/r7_global_route.rst`) | not run | r6 sign-off; grid study |
-| Power | reported | 77.7 mW in the bench workload at TT, 64.1 mW of it in the SRAM macros | not run | r6 sign-off |
-| SLVT share | at most 35% of instances | 3.81% | 3.85% | r6 routed and B0 trial, `targets` |
-| Utilization | 53% at the start | 54.2% at the floorplan, 56.5% placed, 63.0% routed (r6); 52% at the r7 floorplan | frozen outline | r6, r7 floorplan |
-| Outline | about 4.5:1, die 48,000 to 49,900 um2 | die 461.16 by 105.84 um (48,809 um2), core 4.50:1 | frozen | r6 |
-| Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge | frozen (`signoff` `frozen` passes on the trial) | r6 routed, `targets`; B0 trial |
-| Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | guides on M1 to M7 only | r6 sign-off; B0 trial |
-| Hold-cell share | at most 10% of cell area after B0 | 5.57% | 5.65% | r6 routed, B0 trial, `targets` |
-| B0 disturbance | at most 3% of instances | 953 projected touches, 0.79% | 1,076 touched (992 added, 84 resized), 0.89% | r6 `targets`; B0 trial, `b0-touched` |
+| Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: -12.8 ps (6 endpoints, TNS -46 ps, the statistics counters), **miss** (r6: -54.7 ps on 79); +178.1 ps at TT, +276.4 ps at FF | -9.9 ps (estimate), the same counters | r7 sign-off; B0 trial on r7 |
+| Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func`: +6.4 ps SS, +8.0 ps TT, +3.4 ps FF | +7.2 ps SS, +5.0 ps FF (estimate) | r7 sign-off; B0 trial on r7 |
+| Scan shift timing | 100 MHz, 40% port budgets | setup met by 846 ps or more at every corner; hold as `func` | shift paths are held in the hold figures above | r7 sign-off; B0 trial on r7 |
+| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | no data pin over (r6: 3 at 150.1 ps) | 0 data pins over 100 ps (753 at SS before); 2 clock pins over 100 ps at SS (119.7 ps) on the frozen tree | r7 sign-off; B0 trial on r7 |
+| Clock pins at TT | 60 ps | 110.7 ps on 6 of 21,624 pins, **miss** (r6: 21); skew 101 ps, insertion 494 ps at SS | frozen | r7 sign-off |
+| Port buffers | a buffer at every switching port | every port has one (r6: 16 `scan_out` without) | frozen | r7 sign-off |
+| DRC, LVS | clean | 0 violations; LVS passes (metal traced to cell pins, no device deck for ASAP7) | not run | r7 sign-off |
+| Static IR drop | at most 3% per rail, 1.5 mW per macro | 2.36% (16.5 mV), grid with M8 and M9 pairs every 10.8 um (r6: 2.96%) | not run | r7 sign-off |
+| Power | reported | 81.4 mW in the bench workload at TT, 64.1 mW of it in the SRAM macros | not run | r7 sign-off |
+| SLVT share | at most 35% of instances | 5.74% | 3.85% on the r6 trial | r7 `make checks` (`targets`); B0 trial on r6 |
+| Utilization | 53% at the start | 52% at the floorplan, 63.6% routed | frozen outline | r7 |
+| Outline | about 4.5:1, die 48,000 to 49,900 um2 | die 461.16 by 105.84 um (48,809 um2), core 4.50:1 | frozen | r7 sign-off |
+| Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge | frozen | r7 `targets` |
+| Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | guides on M1 to M7 only | r7 sign-off |
+| Hold-cell share | at most 10% of cell area after B0 | 5.04% | 5.65% on the r6 trial | r7 `targets`; B0 trial on r6 |
+| B0 disturbance | at most 3% of instances | 965 projected touches, 0.80% | 952 touched (931 added, 21 resized), 0.79% | r7 `targets`; B0 trial on r7, `b0-touched` |
 | Zero FCP_RSP rate | 5 cycles a frame | 5 | same RTL | bench `workload` |
 | ERSP rate | 7 cycles a frame | 7 | same RTL | bench `workload` |
 | Idle latency | at most 12 cycles | 10 | same RTL | bench `workload` |
-| Placed instances | about 48,000 in the requirements; 120,000 at `LOGINS` = 48 as specified (within a quarter) | 120,212 without taps and fill, 1.00 times the corrected estimate | 992 cells more | r6 sign-off; B0 trial |
-| Synthesized cells | at most 184,000 | 92,123 (r6); 94,686 (r7) | same netlist | r6 sign-off, r7 synthesis |
-| Function | bench, coverage, mutants | 16 of 16 bench items, 99.6% lines and branches, 28 of 30 mutants (93.3%), 20 of 20 control mutants | same RTL | `signoff --only lock,design,bench,mutants,coverage` on the bench of 5e19cc5 |
-| Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist | not run | r6 sign-off |
-| Project checks | scan shift, reset check, targets | shift through 16 chains PASS, reset check PASS (9 control outputs; data outputs not exercised), targets as above | touch count and targets on the trial | r6 routed, `make checks`; B0 trial |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: `slack`, `clocks`, `electrical` | not run | r6 sign-off |
+| Placed instances | about 48,000 in the requirements; 120,000 at `LOGINS` = 48 as specified (within a quarter) | 121,111 without taps and fill, 1.01 times the corrected estimate | 952 cells more | r7 sign-off; B0 trial on r7 |
+| Synthesized cells | at most 184,000 | 94,670 | same netlist | r7 sign-off |
+| Function | bench, coverage, mutants | 16 of 16 bench items, 99.6% lines and branches, 28 of 30 mutants (93.3%), 20 of 20 control mutants | same RTL | r7 sign-off (bench of 216772a, read while it ran) |
+| Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist (`rtl` by `--only rtl` at 9a18561, see status) | not run | r7 sign-off |
+| Project checks | scan shift, reset check, targets | shift through 16 chains PASS (21,624 flops), reset check PASS (9 control outputs; 4 data outputs not exercised), targets 5 pass | touch count on the trial | r7 `make checks FLOW_VARIANT=noeco`; B0 trial on r7 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: open `slack`, `clocks`; failed `rtl` (RTL changed during the run), `electrical` (two stale pending rows, removed) | not run | r7 sign-off |
 
 ## Open items
 
-* A0 setup at SS. r7 removes the head gates and keeps HB cells out of setup
-  and slew repair. At global route the frame builder's statistics counters
-  still miss (TNS -141 ps): the count enable, late from `mac_ready`,
-  enters the incrementer's carry chain at bit 0. Counting a cycle after the
-  frame end, from a register, would remove it; that RTL change waits for a
-  run of its own, and the routed repair stage of r7 is tried first.
-* r7 is routed but not yet repaired, finished or signed off, so the clock
-  leaf split, the scan-output buffers and the new grid have no sign-off figure.
-* Hold at FF on the routed r6 is +0.2 ps. The routed repair stage restores a
-  10 ps margin on extracted parasitics at SS and FF; it has not yet run to its
-  end on any database.
+* A0 setup at SS: -12.8 ps on r7, only the frame builder's statistics
+  counters, whose late count enable from `mac_ready` synthesis folded into the
+  carry chain. The RTL now counts a cycle after the frame end (216772a); run
+  r8 carries it and is not yet routed.
+* Clock pins at TT: six pins at 110.7 ps on r7 (21 on r6) behind leaves that
+  the split by span left wide; not yet traced to their leaves.
+* The routed repair stage never finished. This router routes the whole die
+  again after any change to a routed database (15 to 20 minutes a pass at 14
+  threads) and stopped on pins of untouched nets that had lost their access
+  points (`DRT-1231`); stripping those nets did not mend it. The cause is not
+  found. The stage returns at once when the routed database needs no repair,
+  so r8 is meant to reach detailed routing with setup and the 10 ps hold
+  margin already met. B0's ECO will meet the same router.
+* Hold margin for B0: r7's routed hold is +3.4 ps at FF, short of the 10 ps
+  margin that the routed repair was to restore; the B0 trial reaches +5.0 ps
+  at FF with B0's 10 ps uncertainty.
+* `make signoff` from a clean checkout takes longer than a working session:
+  about five hours for A0 (global route 67 minutes, detailed route 2 h 11 min
+  at 14 threads) before B0's ECO and its route. Release 1.0 needs it shorter.
 * B0: the limits of the lock are A0's; the B0 configuration cannot tighten
   the data transition or the hold uncertainty, so both come from the B0
   constraints (`eco/b0_constraints.patch`), which `signoff` times with. B0 has
