@@ -34,6 +34,8 @@ r7   repair       n/a     n/a    n/a       n/a       13,131 n/a      n/a      9a
 r7   sign-off     -12.8   -46    +3.4      0         0      18,785   121,111  9a18561, no routed repair (``noeco``)
 r7   rtl check    n/a     n/a    n/a       n/a       n/a    n/a      n/a      ``--only rtl`` at 9a18561: 6 of 6 pass
 r7   B0 trial     -9.9    n/a    +5.0      n/a       n/a    n/a      +952     same, B0 limits, before its route
+r8   clock tree   +3.6    0      +3.5      n/a       n/a    n/a      n/a      1972297 (RTL 216772a, counters)
+r8   global route +17.0   0      +9.2      left      n/a    n/a      n/a      same, 19 pins over 150 ps slew
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.

@@ -30,8 +30,9 @@ the netlist's own RTL passed 6 of 6 on the same database. Its two other
 removed. The routed repair stage did not finish on r7: after any change this
 router routes the whole die again and stopped on pins of untouched nets that
 had lost their access points (`runs/r7_routed_repair.rst`). Run r8 (RTL
-216772a, counters counting a cycle after the frame end) is under way and has
-no routed database yet. B0 ran on r7's final database up to its incremental
+216772a, counters counting a cycle after the frame end) reached global route
+with setup +17.0 ps and hold +9.2 ps at SS (flow SDC, estimates,
+`runs/r8_global_route.rst`) and is not yet routed. B0 ran on r7's final database up to its incremental
 route only. Every timing and power figure rests on the typical-only SRAM
 views and is an estimate.
 
@@ -93,7 +94,8 @@ nets; B0 has no routed database yet. Records: `runs/r7_routed_repair.rst`.
 * A0 setup at SS: -12.8 ps on r7, only the frame builder's statistics
   counters, whose late count enable from `mac_ready` synthesis folded into the
   carry chain. The RTL now counts a cycle after the frame end (216772a); run
-  r8 carries it and is not yet routed.
+  r8 carries it and meets setup by 17.0 ps at global route, with 19 pins left
+  over the slew limit there; it is not yet routed.
 * Clock pins at TT: six pins at 110.7 ps on r7 (21 on r6) behind leaves that
   the split by span left wide; not yet traced to their leaves.
 * The routed repair stage never finished. This router routes the whole die
