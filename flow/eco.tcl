@@ -110,9 +110,11 @@ global_route -end_incremental -allow_congestion
 write_db $::env(RESULTS_DIR)/5_3_eco_unrouted.odb
 
 # The detailed router can stop on a pin of an untouched net that has lost its
-# access point next to a legalized cell (DRT-1231, r7's first routed repair:
-# a scan enable pin of u_frame_builder). The nets of that pin's cell then
-# lose their wires too, and routing starts again, at most five times.
+# access point (DRT-1231, r7's first routed repair: a scan enable pin of
+# u_frame_builder, with no new or moved cell within 30 um in its row). The
+# nets of that pin's cell then lose their wires too, and routing starts
+# again, at most five times. On r7 this did not mend it: the fourth start
+# stopped on the same pin as the third (runs/r7_routed_repair.rst).
 proc route_with_access_retry {block route_args} {
   for {set attempt 1} {1} {incr attempt} {
     set route_log $::env(LOG_DIR)/5_3_eco_route_$attempt.log
