@@ -86,6 +86,9 @@ export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_repair.tcl
+# The detailed-route stage starts with a last repair of clock leaves and data
+# slew on the global routes, so that the routed repair finds nothing to do.
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)drt_prepare.tcl
 
 # ROUTED REPAIR
 # Before the fill cells, the routed database is extracted, and where timing or

@@ -1,0 +1,267 @@
+# LAST REPAIR ON GLOBAL ROUTES, BEFORE DETAILED ROUTING
+# Run as the detailed-route stage's first step, on the global route's database.
+# Two kinds of miss are left after the global route's own repair, and either
+# would later call the routed repair, whose incremental route passes over the
+# whole die (runs/r7_routed_repair.rst):
+# - data pins over the slew limit, made by the setup and hold repair that runs
+#   after the slew repair at global route (r8: 19 pins over 150 ps);
+# - clock pins over sign-off's 60 ps at TT. The tree stage judges leaves on
+#   placement estimates and splits a wide leaf once, at its middle sink, which
+#   can leave a half as wide as before; some leaf buffers also stand 30 to
+#   60 um from their registers. On r8's global routes a leaf at 147 um reached
+#   142 ps at SS, and 10 pclk registers 75 ps behind a buffer 40 um away.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+
+# A clock leaf is judged at the slow corner, at 70 ps. Leaves whose slew is
+# wire-bound read almost the same at TT (r8: 75 ps at SS, 70 at TT); those
+# whose slew is drive-bound read about 0.72 of it.
+set clock_slew_limit 70.0
+# Sinks of one leaf that spread over more than this (width plus height) are
+# parted at their widest gap.
+set clock_span_limit [expr {60 * $micron}]
+# A leaf buffer farther than this from the centre of its sinks moves there.
+set clock_reach [expr {20 * $micron}]
+
+# A leaf buffer drives at least one register or clock gate; buffers that
+# drive only other buffers are left as the tree builder placed them.
+proc clock_leaves {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc sink_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc report_clock_slew {label limit} {
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  utl::info FLW 950 [format "%s: %d clock pins over %.0f ps at SS, worst %.1f ps at %s" \
+    $label $over $limit $worst $worst_pin]
+}
+
+proc report_figures {label} {
+  utl::info FLW 951 [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
+    $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Sinks are parted recursively at the widest gap along the longer side of
+# their box until each part spans at most the limit.
+proc sink_groups {sinks limit} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 0
+  set widest -1
+  for {set i 0} {$i < [llength $sorted] - 1} {incr i} {
+    set gap [expr {[lindex $sorted [expr {$i + 1}] $axis] - [lindex $sorted $i $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [sink_groups [lrange $sorted 0 $cut] $limit] \
+                 [sink_groups [lrange $sorted [expr {$cut + 1}] end] $limit]]
+}
+
+proc centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# The group nearest the buffer keeps it, and the buffer moves to that group's
+# centre when it stands farther than the reach. Each other group gets a copy
+# of the buffer at its centre, fed from the same net.
+proc place_leaf {block inst span_limit reach} {
+  set output [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$sinks eq {}} {
+    return 0
+  }
+  lassign [$inst getLocation] buffer_x buffer_y
+  set groups [sink_groups $sinks $span_limit]
+  set nearest 0
+  set nearest_distance -1
+  set index 0
+  foreach group $groups {
+    lassign [centre $group] x y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+    incr index
+  }
+
+  set name [$inst getName]
+  set changed 0
+  if {$nearest_distance > $reach} {
+    lassign [centre [lindex $groups $nearest]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 952 [format "%s moved %.1f um to its registers" $name [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+    set changed 1
+  }
+  set index 0
+  foreach group $groups {
+    if {$index != $nearest} {
+      set copy [odb::dbInst_create $block [$inst getMaster] "${name}_part$index"]
+      set net [odb::dbNet_create $block "[$output getName]_part$index"]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm Y] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [centre $group] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set changed 1
+    }
+    incr index
+  }
+  if {[llength $groups] > 1} {
+    utl::info FLW 953 "$name parted into [llength $groups] groups of [llength $sinks] sinks"
+  }
+  return $changed
+}
+
+puts "Before the last repair on global routes"
+report_tns
+report_check_types -max_slew -max_capacitance -violators -max_count 5
+report_figures "Before the last repair"
+report_clock_slew "Before the last repair" $clock_slew_limit
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+
+# CLOCK LEAVES: PLACE AND PART
+set slow_leaves {}
+foreach inst [clock_leaves $block] {
+  if {[sink_slew $inst] > $clock_slew_limit} {
+    lappend slow_leaves $inst
+  }
+}
+global_route -start_incremental
+set changed 0
+foreach inst $slow_leaves {
+  incr changed [place_leaf $block $inst $clock_span_limit $clock_reach]
+}
+utl::info FLW 954 "[llength $slow_leaves] clock leaves over $clock_slew_limit ps at SS, $changed moved or parted"
+global_connect
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt_clock.rpt
+estimate_parasitics -global_routing
+report_clock_slew "After placing and parting leaves" $clock_slew_limit
+
+# CLOCK LEAVES: DRIVE
+# A leaf still over the limit has a compact group; its buffer is made larger,
+# in two steps.
+foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+  set master [[ord::get_db] findMaster $to]
+  set resized 0
+  global_route -start_incremental
+  foreach inst [clock_leaves $block] {
+    if {[[$inst getMaster] getName] eq $from && [sink_slew $inst] > $clock_slew_limit} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt_resize.rpt
+  utl::info FLW 955 "$resized leaf buffers over $clock_slew_limit ps at SS resized from $from to $to"
+  estimate_parasitics -global_routing
+}
+report_clock_slew "After resizing leaves" $clock_slew_limit
+
+# DATA SLEW, SETUP AND HOLD
+# Slew is repaired with the flow's margin. Setup and hold are repaired only
+# where the steps above left them short: setup under the flow's margin, hold
+# below what the global route's repair had reached, since hold repair spends
+# over 20 minutes at this size when it cannot reach its margin (r8).
+# The cell and net edits above leave nets marked for new parasitics that the
+# global-route estimate does not clear, and the resizer then refuses to start
+# (EST-0104). An estimate from placement clears them; the global-route estimate
+# then replaces it.
+estimate_parasitics -placement
+global_route -start_incremental
+estimate_parasitics -global_routing
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
+repair_design_helper
+if {[sta::worst_slack_cmd max] * 1e12 < $::env(SETUP_SLACK_MARGIN)} {
+  repair_timing_helper -setup
+}
+unset_dont_use $delay_cells
+set hold_now [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {$hold_now < min($hold_before, $::env(HOLD_SLACK_MARGIN)) - 0.5} {
+  repair_timing_helper -hold
+}
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "After the last repair on global routes"
+report_tns
+report_check_types -max_slew -max_capacitance -violators -max_count 5
+report_figures "After the last repair"
+report_clock_slew "After the last repair" $clock_slew_limit
+write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
