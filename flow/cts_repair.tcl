@@ -96,15 +96,7 @@ estimate_parasitics -placement
 # A few leaves spread over their cluster's full diameter, or loaded by a macro's
 # clock buffer, reach up to 160 ps at SS, against sign-off's 60 ps at TT
 # (about 75 ps at SS). Such a leaf buffer is made larger, in two steps.
-proc leaf_slew {inst} {
-  set worst 0.0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-    }
-  }
-  return $worst
-}
+source $::env(BLOCK_FLOW_DIR)/clock_procs.tcl
 
 foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
   set master [[ord::get_db] findMaster $to]

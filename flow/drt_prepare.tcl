@@ -12,6 +12,7 @@
 #   142 ps at SS, and 10 pclk registers 75 ps behind a buffer 40 um away.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+source $::env(BLOCK_FLOW_DIR)/clock_procs.tcl
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -43,16 +44,6 @@ proc clock_leaves {block} {
     }
   }
   return $leaves
-}
-
-proc sink_slew {inst} {
-  set worst 0.0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-    }
-  }
-  return $worst
 }
 
 proc report_clock_slew {label limit} {
@@ -192,7 +183,7 @@ set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 # CLOCK LEAVES: PLACE AND PART
 set slow_leaves {}
 foreach inst [clock_leaves $block] {
-  if {[sink_slew $inst] > $clock_slew_limit} {
+  if {[leaf_slew $inst] > $clock_slew_limit} {
     lappend slow_leaves $inst
   }
 }
@@ -217,7 +208,7 @@ foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
   set resized 0
   global_route -start_incremental
   foreach inst [clock_leaves $block] {
-    if {[[$inst getMaster] getName] eq $from && [sink_slew $inst] > $clock_slew_limit} {
+    if {[[$inst getMaster] getName] eq $from && [leaf_slew $inst] > $clock_slew_limit} {
       $inst swapMaster $master
       incr resized
     }
