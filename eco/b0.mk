@@ -21,9 +21,11 @@ B0_SLEW_MARGIN   ?= 5
 B0_HOLD_MARGIN   ?= 5
 B0_SETUP_MARGIN  ?= 2
 B0_ROUTE_THREADS ?= 14
+# The detailed route after the repair covers the whole die (see flow/b0_eco.tcl).
+B0_ROUTE_ALL     ?= 1
 
 ORFS_B0 = env B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
-	B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_ROUTE_THREADS=$(B0_ROUTE_THREADS) \
+	B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_ROUTE_THREADS=$(B0_ROUTE_THREADS) B0_ROUTE_ALL=$(B0_ROUTE_ALL) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=8 \
 	DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' SDC_FILE=$(B0_SDC) PRE_FILLCELL_TCL=$(CURDIR)/flow/b0_eco.tcl

@@ -343,6 +343,24 @@ if {!$::env(B0_DETAILED_ROUTE)} {
   exit
 }
 
+# WHOLE-DIE ROUTE
+# On the routed r7, an incremental detailed route after a repair passed over
+# the whole die anyway (20 minutes a pass) and stopped four times on pins of
+# untouched cells without an access point (DRT-1231); stripping the failing
+# cells' nets did not mend it (runs/r7_routed_repair.rst). With B0_ROUTE_ALL,
+# every signal net loses its wires and the detailed router routes the whole
+# die on the global-route guides, as the A0 detailed route does.
+if {$::env(B0_ROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 980 "B0_ROUTE_ALL: $destroyed more nets lose their wires, and the whole die is routed on its guides"
+}
+
 set_thread_count $::env(B0_ROUTE_THREADS)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_b0_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
