@@ -28,19 +28,27 @@ set clock_span_limit [expr {60 * $micron}]
 # A leaf buffer farther than this from the centre of its sinks moves there.
 set clock_reach [expr {20 * $micron}]
 
-# A leaf buffer drives at least one register or clock gate; buffers that
-# drive only other buffers are left as the tree builder placed them.
+# A leaf buffer drives registers or clock gates only. Buffers that drive other
+# buffers are left as the tree builder placed them. On r8 this step also
+# parted three tree nodes (clkbuf_4_5__f_clk_regs and two more), taken for
+# leaves because an inverter of the tree's load cells hangs on each; their
+# lighter copies clock whole subtrees earlier, and 4 of r8's 115 routed
+# setup misses are captured behind them (runs/r8_route.rst).
 proc clock_leaves {block} {
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
+    set leaf 1
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves $inst
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
         break
       }
+    }
+    if {$leaf} {
+      lappend leaves $inst
     }
   }
   return $leaves
