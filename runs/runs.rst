@@ -36,6 +36,10 @@ r7   rtl check    n/a     n/a    n/a       n/a       n/a    n/a      n/a      ``
 r7   B0 trial     -9.9    n/a    +5.0      n/a       n/a    n/a      +952     same, B0 limits, before its route
 r8   clock tree   +3.6    0      +3.5      n/a       n/a    n/a      n/a      1972297 (RTL 216772a, counters)
 r8   global route +17.0   0      +9.2      left      n/a    n/a      n/a      same, 19 pins over 150 ps slew
+r8   last repair  +5.9    0      +8.3      left      n/a    n/a      n/a      3b46bfb, clock leaves and slew before routing
+r8   detail route -37.6   -936   +3.6      0         0      n/a      n/a      same, 14 threads, 3 h 28 min
+r8   repair       n/a     n/a    n/a       n/a       n/a    n/a      n/a      same, RSZ-0074 after 5 min
+r8   sign-off     -37.6   -936   -0.1      0         0      18,809   121,521  same, no routed repair (``noeco``)
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -55,4 +59,7 @@ any repair (flow SDC). The r7 repair rows' DRC figure is the router's marker
 count when each try stopped (``runs/r7_routed_repair.rst``). The r7 B0 trial
 row is at SS for setup and at FF for hold with B0's constraints, on
 estimates for the changed nets, and its cell figure counts the cells added
-or resized.
+or resized. The r8 last repair row is the route stage's first step on
+global-route estimates; its detail route row is the routed repair stage's
+own extraction before it stopped (flow SDC). The r8 sign-off hold figure is
+``shift`` at FF, the worst of both modes (``func``: +5.0 ps at FF).

@@ -19,22 +19,19 @@ the standard cells coloured by unit. Gates that synthesis renamed take the
 unit of most of their neighbours.
 
 **Status: neither stepping is signed off.** The last whole `signoff` run is
-that of r7 (RTL c2af1df, routed at ec9572e, finished at 9a18561 without the
-routed repair stage as variant `noeco`), recorded in `runs/signoff.csv`:
-`SIGNOFF FAIL`, open on `slack` (setup at SS -12.8 ps on six endpoints of
-the frame builder's statistics counters) and `clocks` (110.7 ps at TT on six
-register clock pins against 60). It also failed `rtl`, because the counter
-change (216772a) was committed while it ran; `--only rtl` on a checkout of
-the netlist's own RTL passed 6 of 6 on the same database. Its two other
-`electrical` failures were pending rows with nothing left under them, now
-removed. The routed repair stage did not finish on r7: after any change this
-router routes the whole die again and stopped on pins of untouched nets that
-had lost their access points (`runs/r7_routed_repair.rst`). Run r8 (RTL
-216772a, counters counting a cycle after the frame end) reached global route
-with setup +17.0 ps and hold +9.2 ps at SS (flow SDC, estimates,
-`runs/r8_global_route.rst`) and is not yet routed. B0 ran on r7's final database up to its incremental
-route only. Every timing and power figure rests on the typical-only SRAM
-views and is an estimate.
+that of r8 (RTL 216772a, detailed route stage of 3b46bfb, finished without
+the routed repair stage as variant `noeco`, run at ae5836a), recorded in
+`runs/signoff.csv`: `SIGNOFF FAIL`, open on `slack`: setup at SS -37.6 ps on
+115 endpoints, almost all on the intake's bank buses, and hold in `shift` at
+FF -0.1 ps on one endpoint (`presetn` to the APB reset synchronizer). The
+clock-pin miss at TT is closed (59.2 ps against 60, r7: 110.7 ps) and its
+pending row removed; `clocks` failed only on that row. Every other check
+passed, `rtl` included. The global route read r8's bank-bus paths about
+50 ps better than extraction did, so setup met there (+5.9 ps) and missed
+after routing; the routed repair stage stopped on `RSZ-0074` and has never
+finished (`runs/r8_route.rst`). B0 ran on r7's final database up to its
+incremental route only. Every timing and power figure rests on the
+typical-only SRAM views and is an estimate.
 
 **RTL freeze** was declared at the RTL of 12490ea. Two changes followed. The first, with
 its reason from the r6 sign-off setup report at SS: the scheduler's head
@@ -54,63 +51,73 @@ across levels is needed.
 
 ## Targets and results
 
-A0 figures are from the whole `signoff` run on r7 (`noeco`, finished at
-9a18561, recorded) unless the cell names another run; r6 figures are given
+A0 figures are from the whole `signoff` run on r8 (`noeco`, run at
+ae5836a, recorded) unless the cell names another run; r7 figures are given
 where they show the change. B0 figures are from the trial of `make b0-repair`
 on r7's final database (at 216772a; flow/b0_eco.tcl of d5378f2), after its
 repair and before its detailed route, on estimated parasitics for the changed
-nets; B0 has no routed database yet. Records: `runs/r7_routed_repair.rst`.
+nets; B0 has no routed database yet. Records: `runs/r8_route.rst`,
+`runs/r7_routed_repair.rst`.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: -12.8 ps (6 endpoints, TNS -46 ps, the statistics counters), **miss** (r6: -54.7 ps on 79); +178.1 ps at TT, +276.4 ps at FF | -9.9 ps (estimate), the same counters | r7 sign-off; B0 trial on r7 |
-| Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func`: +6.4 ps SS, +8.0 ps TT, +3.4 ps FF | +7.2 ps SS, +5.0 ps FF (estimate) | r7 sign-off; B0 trial on r7 |
-| Scan shift timing | 100 MHz, 40% port budgets | setup met by 846 ps or more at every corner; hold as `func` | shift paths are held in the hold figures above | r7 sign-off; B0 trial on r7 |
-| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | no data pin over (r6: 3 at 150.1 ps) | 0 data pins over 100 ps (753 at SS before); 2 clock pins over 100 ps at SS (119.7 ps) on the frozen tree | r7 sign-off; B0 trial on r7 |
-| Clock pins at TT | 60 ps | 110.7 ps on 6 of 21,624 pins, **miss** (r6: 21); skew 101 ps, insertion 494 ps at SS | frozen | r7 sign-off |
-| Port buffers | a buffer at every switching port | every port has one (r6: 16 `scan_out` without) | frozen | r7 sign-off |
-| DRC, LVS | clean | 0 violations; LVS passes (metal traced to cell pins, no device deck for ASAP7) | not run | r7 sign-off |
-| Static IR drop | at most 3% per rail, 1.5 mW per macro | 2.36% (16.5 mV), grid with M8 and M9 pairs every 10.8 um (r6: 2.96%) | not run | r7 sign-off |
-| Power | reported | 81.4 mW in the bench workload at TT, 64.1 mW of it in the SRAM macros | not run | r7 sign-off |
-| SLVT share | at most 35% of instances | 5.74% | 3.85% on the r6 trial | r7 `make checks` (`targets`); B0 trial on r6 |
-| Utilization | 53% at the start | 52% at the floorplan, 63.6% routed | frozen outline | r7 |
+| Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: -37.6 ps (115 endpoints, TNS -936 ps, the intake's bank buses), **miss** (r7: -12.8 ps on 6); +251.9 ps at TT, +310.9 ps at FF | -9.9 ps (estimate, on r7) | r8 sign-off; B0 trial on r7 |
+| Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func`: +17.7 ps SS, +9.9 ps TT, +5.0 ps FF; `shift` at FF -0.1 ps on one endpoint, **miss** | +7.2 ps SS, +5.0 ps FF (estimate, on r7) | r8 sign-off; B0 trial on r7 |
+| Scan shift timing | 100 MHz, 40% port budgets | setup met by 767 ps or more at every corner; hold as above | shift paths are held in the hold figures above | r8 sign-off; B0 trial on r7 |
+| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | no data pin over (worst 132.9 ps at SS) | 0 data pins over 100 ps (753 at SS before); 2 clock pins over 100 ps at SS (119.7 ps) on r7's frozen tree | r8 sign-off; B0 trial on r7 |
+| Clock pins at TT | 60 ps | 59.2 ps worst of 21,625 pins, none over (r7: 110.7 ps on 6) | frozen | r8 sign-off |
+| Port buffers | a buffer at every switching port | every port has one | frozen | r8 sign-off |
+| DRC, LVS | clean | 0 violations; LVS passes (metal traced to cell pins, no device deck for ASAP7) | not run | r8 sign-off |
+| Static IR drop | at most 3% per rail, 1.5 mW per macro | 2.48% on VSS (17.4 mV), 2.07% on VDD (r7: 2.36%) | not run | r8 sign-off |
+| Power | reported | 81.4 mW in the bench workload at TT | not run | r8 sign-off |
+| SLVT share | at most 35% of instances | 4.41% | 3.85% on the r6 trial | r8 `make checks` (`targets`); B0 trial on r6 |
+| Utilization | 53% at the start | 52% at the floorplan, 63.7% routed | frozen outline | r8 |
 | Outline | about 4.5:1, die 48,000 to 49,900 um2 | die 461.16 by 105.84 um (48,809 um2), core 4.50:1 | frozen | r7 sign-off |
 | Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge | frozen | r7 `targets` |
 | Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | guides on M1 to M7 only | r7 sign-off |
-| Hold-cell share | at most 10% of cell area after B0 | 5.04% | 5.65% on the r6 trial | r7 `targets`; B0 trial on r6 |
-| B0 disturbance | at most 3% of instances | 965 projected touches, 0.80% | 952 touched (931 added, 21 resized), 0.79% | r7 `targets`; B0 trial on r7, `b0-touched` |
+| Hold-cell share | at most 10% of cell area after B0 | 5.26% | 5.65% on the r6 trial | r8 `targets`; B0 trial on r6 |
+| B0 disturbance | at most 3% of instances | 782 projected touches, 0.64% | 952 touched on r7 (931 added, 21 resized), 0.79% | r8 `targets`; B0 trial on r7, `b0-touched` |
 | Zero FCP_RSP rate | 5 cycles a frame | 5 | same RTL | bench `workload` |
 | ERSP rate | 7 cycles a frame | 7 | same RTL | bench `workload` |
 | Idle latency | at most 12 cycles | 10 | same RTL | bench `workload` |
-| Placed instances | about 48,000 in the requirements; 120,000 at `LOGINS` = 48 as specified (within a quarter) | 121,111 without taps and fill, 1.01 times the corrected estimate | 952 cells more | r7 sign-off; B0 trial on r7 |
-| Synthesized cells | at most 184,000 | 94,670 | same netlist | r7 sign-off |
-| Function | bench, coverage, mutants | 16 of 16 bench items, 99.6% lines and branches, 28 of 30 mutants (93.3%), 20 of 20 control mutants | same RTL | r7 sign-off (bench of 216772a, read while it ran) |
-| Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist (`rtl` by `--only rtl` at 9a18561, see status) | not run | r7 sign-off |
-| Project checks | scan shift, reset check, targets | shift through 16 chains PASS (21,624 flops), reset check PASS (9 control outputs; 4 data outputs not exercised), targets 5 pass | touch count on the trial | r7 `make checks FLOW_VARIANT=noeco`; B0 trial on r7 |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: open `slack`, `clocks`; failed `rtl` (RTL changed during the run), `electrical` (two stale pending rows, removed) | not run | r7 sign-off |
+| Placed instances | about 48,000 in the requirements; 120,000 at `LOGINS` = 48 as specified (within a quarter) | 121,521 without taps and fill, 1.01 times the corrected estimate | 952 cells more on r7 | r8 sign-off; B0 trial on r7 |
+| Synthesized cells | at most 184,000 | 95,162 (r7: 94,670) | same netlist | r8 synthesis (`runs/r8_global_route.rst`) |
+| Function | bench, coverage, mutants | 16 of 16 bench items, coverage and mutants pass | same RTL | r8 sign-off |
+| Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist | not run | r8 sign-off |
+| Project checks | scan shift, reset check, targets | shift through 16 chains PASS, reset check PASS (9 control outputs; 4 data outputs not exercised), targets 5 pass | touch count on the r7 trial | r8 `make checks FLOW_VARIANT=noeco`; B0 trial on r7 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: open `slack` (setup at SS, hold in `shift` at FF); `clocks` failed only on its stale pending row, now removed | not run | r8 sign-off |
 
 ## Open items
 
-* A0 setup at SS: -12.8 ps on r7, only the frame builder's statistics
-  counters, whose late count enable from `mac_ready` synthesis folded into the
-  carry chain. The RTL now counts a cycle after the frame end (216772a); run
-  r8 carries it and meets setup by 17.0 ps at global route, with 19 pins left
-  over the slew limit there; it is not yet routed.
-* Clock pins at TT: six pins at 110.7 ps on r7 (21 on r6) behind leaves that
-  the split by span left wide; not yet traced to their leaves.
-* The routed repair stage never finished. This router routes the whole die
-  again after any change to a routed database (15 to 20 minutes a pass at 14
-  threads) and stopped on pins of untouched nets that had lost their access
-  points (`DRT-1231`); stripping those nets did not mend it. The cause is not
-  found. The stage returns at once when the routed database needs no repair,
-  so r8 is meant to reach detailed routing with setup and the 10 ps hold
-  margin already met. B0's ECO will meet the same router.
-* Hold margin for B0: r7's routed hold is +3.4 ps at FF, short of the 10 ps
-  margin that the routed repair was to restore; the B0 trial reaches +5.0 ps
-  at FF with B0's 10 ps uncertainty.
+* A0 setup at SS: -37.6 ps on r8, 115 endpoints on the intake's bank buses.
+  The global-route estimate reads signal nets 8 to 35% under their extracted
+  capacitance and clock nets over it, so these paths met by +5.9 ps before
+  routing and lost about 50 ps after it. The fix is to bring the estimates
+  to the extraction (or carry that margin) from placement on, then a new run.
+  r7's counter miss is gone with the RTL of 216772a.
+* A0 hold in `shift` at FF: -0.1 ps on `presetn` to the APB reset
+  synchronizer's first stage; not yet traced.
+* The last repair before detailed routing moved, parted and upsized clock
+  leaves (clock pins at TT 110.7 -> 59.2 ps) but also parted three tree
+  nodes, taken for leaves because a load inverter hangs on each; the script
+  now takes true leaves only (ae5836a), not yet run. The tree stage's own leaf
+  split parts a leaf once at its middle sink, which can leave a half as wide
+  as before; it is left as it is until the next run from the tree.
+* The routed repair stage never finished. On r7 this router routed the whole
+  die again after any change (15 to 20 minutes a pass at 14 threads) and
+  stopped on pins of untouched nets that had lost their access points
+  (`DRT-1231`); on r8 the stage stopped in its slew repair on `RSZ-0074` (a
+  net whose global route reaches one of its two pins). Neither cause is
+  found. The stage returns at once when the routed database needs no repair.
+  B0's ECO now strips every signal wire after its repair and routes the
+  whole die on the guides (`B0_ROUTE_ALL`, 09b0b2b), not yet run.
+* Hold margin for B0: r8's routed hold is +5.0 ps at FF in `func`, short of
+  the 10 ps margin that the routed repair was to restore; the B0 trial on r7
+  reached +5.0 ps at FF with B0's 10 ps uncertainty.
 * `make signoff` from a clean checkout takes longer than a working session:
-  about five hours for A0 (global route 67 minutes, detailed route 2 h 11 min
-  at 14 threads) before B0's ECO and its route. Release 1.0 needs it shorter.
+  about six hours for A0 (r8: global route 72 minutes, detailed route 3 h
+  28 min at 14 threads) before B0's ECO and its route. Release 1.0 needs it
+  shorter.
 * B0: the limits of the lock are A0's; the B0 configuration cannot tighten
   the data transition or the hold uncertainty, so both come from the B0
   constraints (`eco/b0_constraints.patch`), which `signoff` times with. B0 has
