@@ -28,8 +28,9 @@ set clock_span_limit [expr {60 * $micron}]
 # A leaf buffer farther than this from the centre of its sinks moves there.
 set clock_reach [expr {20 * $micron}]
 
-# A leaf buffer drives registers or clock gates only. Buffers that drive other
-# buffers are left as the tree builder placed them. On r8 this step also
+# A leaf buffer drives no other buffer: its sinks are registers, clock gates
+# and the tree's load inverters. Buffers that drive other buffers are left as
+# the tree builder placed them. On r8 this step also
 # parted three tree nodes (clkbuf_4_5__f_clk_regs and two more), taken for
 # leaves because an inverter of the tree's load cells hangs on each; their
 # lighter copies clock whole subtrees earlier, and 4 of r8's 115 routed
