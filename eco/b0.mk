@@ -30,7 +30,8 @@ ORFS_B0 = env B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) 
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=8 \
 	DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' SDC_FILE=$(B0_SDC) PRE_FILLCELL_TCL=$(CURDIR)/flow/b0_eco.tcl
 
-.PHONY: b0 b0-start b0-repair b0-constraints b0-checks b0-checks-fail-cases b0-touched b0-touched-fails b0-targets b0-signoff
+.PHONY: b0 b0-start b0-repair b0-constraints b0-checks b0-checks-fail-cases b0-touched b0-touched-fails b0-targets b0-signoff \
+	b0-guides b0-guides-fails
 
 b0-constraints:
 	rm -rf $(B0_BUILD)/constraints
@@ -54,6 +55,27 @@ b0-repair: b0-start
 	B0_DETAILED_ROUTE=0 $(ORFS_B0) do-5_3_fillcell
 	test -f $(B0_RESULTS)/5_3_b0_unrouted.odb
 	grep 'FLW-097' $(B0_LOGS)/5_3_fillcell.log
+
+# B0's whole-die route needs a guide on every signal net of the A0 database.
+b0-guides:
+	mkdir -p $(B0_CHECKS_OUT)
+	GUIDES_DB=$(A0_DB) $(B0_OPENROAD) -log $(B0_CHECKS_OUT)/guides.log scripts/guides.tcl > /dev/null \
+	  || { grep '^GUIDES' $(B0_CHECKS_OUT)/guides.log; exit 1; }
+	grep '^GUIDES' $(B0_CHECKS_OUT)/guides.log
+
+# A copy of the A0 database with one net's guides cleared must fail, naming it.
+b0-guides-fails:
+	mkdir -p $(B0_CHECKS_OUT)/cases
+	CHECKS_DB=$(A0_DB) BAD_DB=$(B0_CHECKS_OUT)/cases/b0_unguided_net.odb \
+	  $(B0_OPENROAD) -log $(B0_CHECKS_OUT)/cases/b0_unguided_net.log tests/cases/b0_unguided_net.tcl > /dev/null
+	if GUIDES_DB=$(B0_CHECKS_OUT)/cases/b0_unguided_net.odb \
+	    $(B0_OPENROAD) -log $(B0_CHECKS_OUT)/cases/guides_b0_unguided_net.log scripts/guides.tcl > /dev/null; then \
+	  echo "guides passed a net without a guide"; exit 1; \
+	fi
+	net=$$(sed -n 's/^GUIDES cleared on //p' $(B0_CHECKS_OUT)/cases/b0_unguided_net.log); \
+	  test -n "$$net" && grep -qF "GUIDES no guide: $$net" $(B0_CHECKS_OUT)/cases/guides_b0_unguided_net.log
+	grep '^GUIDES' $(B0_CHECKS_OUT)/cases/guides_b0_unguided_net.log
+	echo "guides rejects the net without a guide"
 
 b0: b0-start
 	B0_DETAILED_ROUTE=1 $(ORFS_B0) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

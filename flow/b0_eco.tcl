@@ -270,14 +270,17 @@ proc unrouted_nets {block} {
 }
 
 # A0 FIGURES
-# Nets that the repair changes are timed on global-route estimates, and every
-# other net on the routed SPEF, which is read over the estimates.
+# Nets that the repair changes are timed on estimates from placement (Steiner
+# trees), and every other net on the routed SPEF, which is read over the
+# estimates. Global-route estimates, used on the r7 trial, need a global route
+# that reaches every pin, and on r8 the A0 routed repair stopped on a net whose
+# route in the routed database did not (RSZ-0074).
 set spef $::env(RESULTS_DIR)/5_2_route.spef
 extract_routed $::env(RESULTS_DIR)/5_2_route.odb $spef
 set before [placement_snapshot $block]
 set unrouted_before [unrouted_nets $block]
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_routed_parasitics $spef
 b0_figures "A0"
 
@@ -351,6 +354,10 @@ if {!$::env(B0_DETAILED_ROUTE)} {
 # every signal net loses its wires and the detailed router routes the whole
 # die on the global-route guides, as the A0 detailed route does.
 if {$::env(B0_ROUTE_ALL)} {
+  set unguided [unguided_nets $block]
+  if {$unguided ne {}} {
+    utl::error FLW 981 "B0_ROUTE_ALL: [llength $unguided] signal nets have no global-route guide, first [lrange $unguided 0 4]"
+  }
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

@@ -61,10 +61,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set before [placement_snapshot $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
-# New and split nets take global-route estimates; every other net keeps its
-# extracted parasitics (r7's first repair ran new nets on wire-load models,
-# EST-0027).
-estimate_parasitics -global_routing
+# New and split nets take estimates from placement (Steiner trees); every other
+# net keeps its extracted parasitics. r7's first repair ran new nets on
+# wire-load models (EST-0027). Global-route estimates were used next, and on
+# r8 repair_design stopped after 5 minutes on a net whose global route in the
+# routed database reached one of its two pins (RSZ-0074, place37025/Y); an
+# estimate from placement needs no global route.
+estimate_parasitics -placement
 read_spef_corners $spef
 
 # The HB delay cells are kept for hold. As wire and slew buffers they cost

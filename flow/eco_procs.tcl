@@ -43,3 +43,19 @@ proc changed_cells {block before} {
   }
   return $changed
 }
+
+# Signal nets with two or more pins and no global-route guide. The detailed
+# router routes a net only on its guides, so a whole-die route of the B0 ECO
+# first checks that none is left without.
+proc unguided_nets {block} {
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  return $unguided
+}

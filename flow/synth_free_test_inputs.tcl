@@ -15,3 +15,13 @@ set_false_path -setup -from [get_ports scan_en]
 # period. The functional bound of one core period, to the first synchronizer
 # stage, is left to sign-off, where it has several hundred ps to spare.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
+# In scan shift presetn is not held by case analysis, and the tester drives it
+# with no input delay of its own against pclk (the shift mode's constraints),
+# so hold from it is checked there: on r8 the path from presetn to the first
+# stage of the APB reset synchronizer missed hold in shift at FF by 0.1 ps.
+# The functional mode has no hold relation for it, so the flow takes the
+# shift mode's: the functional mode's hold exception on presetn is removed,
+# and hold from it is checked on the functional mode's zero input delay and
+# repaired with the rest.
+unset_path_exceptions -hold -from [get_ports presetn]
