@@ -178,7 +178,12 @@ The exceptions are the same in both modes, apart from the resets:
 
 The flow itself reads the functional SDC with ``scan_en`` and ``test_mode``
 released (``flow/synth_free_test_inputs.tcl``), so that the shift paths and the
-reset bypass are timed at the functional clock and get hold repair.
+reset bypass are timed at the functional clock and get hold repair. It also
+drops the functional mode's hold exception on ``presetn``, because in
+``shift`` that pin is an ordinary input driven with no input delay against
+``pclk``: on r8 the path from it to the first stage of the APB reset
+synchronizer missed hold in ``shift`` at FF by 0.1 ps, a path that the flow
+had never checked.
 
 Flow settings
 -------------
@@ -193,7 +198,14 @@ Flow settings
   density of 0.62. New cells join the supply nets after global placement and
   after repair.
 * Routing layers: signals on M2 to M7, clocks on M4 to M7. M8 and M9 carry only
-  the grid. Clock wires are estimated with M5's resistance and capacitance.
+  the grid. Clock wires are estimated from placement with M5's resistance and
+  capacitance.
+* Wire estimates (``flow/rc.tcl``): the capacitance of M2 to M7, and of the
+  average signal wire of the placement estimate, is taken 20% over the
+  platform's values. On the routed r8 the extraction gave signal nets 8 to
+  35% more capacitance than the global-route estimate, and the worst bank-bus
+  path 52 ps more delay, so setup met at global route and missed after
+  routing. Run r9 is the first with it.
 * HB delay cells serve hold repair only. Slew and setup repair never use
   them, at any stage: on r6 two of them, used as wire buffers, cost 155 ps on
   the worst setup path.
@@ -208,9 +220,18 @@ Flow settings
   session and read at both corners. Only where setup, hold, slew or
   capacitance misses, it is repaired: slew to 120 ps (20% margin, so that the
   nets between 90 and 120 ps stay untouched and the incremental route stays
-  small), setup and hold with the flow's margins. The new and resized cells
+  small), setup and hold with the flow's margins. Nets that the repair edits
+  are timed on estimates from placement, since on r8 a global-route estimate
+  stopped the repair on a net whose route in the routed database reached one
+  of its two pins (``RSZ-0074``). The new and resized cells
   are legalized with the rest locked, and the nets whose pins changed are
   routed again incrementally.
+* Clock gates and clock buffers get one empty site on each side at every
+  legalization from the tree stage to the last repair before detailed
+  routing (``pad_clock_cells`` in ``flow/clock_procs.tcl``). On r8 the
+  detailed router's last markers sat in two heaps of split clock gates beside
+  their BUFx12 tree buffers, and its passes from 51 markers to 0 took about
+  an hour. Run r9 is the first with it.
 * Detailed routing runs on 14 threads, because it takes most of the flow's
   time and runs alone.
 

@@ -1,6 +1,9 @@
 set block [ord::get_db_block]
 
 source $::env(BLOCK_FLOW_DIR)/clock_gate_split.tcl
+source $::env(BLOCK_FLOW_DIR)/clock_procs.tcl
+# The gates and their copies are legalized after the tree is built.
+pad_clock_cells
 
 # SRAM CLOCK PINS
 # The tree builder would put the sixteen macros on a macro tree of their own,

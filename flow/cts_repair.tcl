@@ -196,6 +196,7 @@ repair_design_helper
 repair_timing_helper -setup
 unset_dont_use $delay_cells
 repair_timing_helper -hold
+pad_clock_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -203,6 +203,7 @@ foreach inst $slow_leaves {
 }
 utl::info FLW 954 "[llength $slow_leaves] clock leaves over $clock_slew_limit ps at SS, $changed moved or parted"
 global_connect
+pad_clock_cells
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt_clock.rpt
@@ -222,6 +223,7 @@ foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
       incr resized
     }
   }
+  pad_clock_cells
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt_resize.rpt
@@ -253,6 +255,7 @@ set hold_now [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$hold_now < min($hold_before, $::env(HOLD_SLACK_MARGIN)) - 0.5} {
   repair_timing_helper -hold
 }
+pad_clock_cells
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt.rpt
