@@ -171,6 +171,21 @@ figures:
 	grep -h '^FIGURE' $(foreach corner,slow fast typical,$(FLOW_REPORTS)/figures_$(FIGURES_STAGE)_$(corner).log)
 	echo "FIGURE b0_hold_endpoints at SS or FF: $$(cat $(FLOW_REPORTS)/b0_hold_endpoints_$(FIGURES_STAGE)_{slow,fast}.txt | sed '/^$$/d' | sort -u | wc -l)"
 
+# The global-route estimate of the database that the detailed router started
+# from, held net by net against the routed extraction (the routed repair
+# stage's 5_2_route.spef)
+RC_COMPARE_OUT = $(FLOW_REPORTS)/rc_compare
+RC_COMPARE_SPEF ?= $(FLOW_RESULTS)/5_2_route.spef
+.PHONY: rc-compare
+rc-compare:
+	$(ORFS) vars
+	test -f $(FLOW_RESULTS)/5_1_grt_repaired.odb && test -f $(RC_COMPARE_SPEF)
+	mkdir -p $(RC_COMPARE_OUT)
+	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl RC_COMPARE_DB=$(FLOW_RESULTS)/5_1_grt_repaired.odb RC_COMPARE_OUT=$(RC_COMPARE_OUT) \
+	  $(OPENROAD_BATCH) -log $(RC_COMPARE_OUT)/rc_compare.log flow/rc_compare.tcl
+	$(PYTHON_EXE) flow/rc_compare.py $(RC_COMPARE_OUT)/estimate.spef $(RC_COMPARE_SPEF) \
+	  $(RC_COMPARE_OUT)/clock_nets.txt | tee $(RC_COMPARE_OUT)/rc_compare.txt
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
