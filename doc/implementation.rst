@@ -200,12 +200,15 @@ Flow settings
 * Routing layers: signals on M2 to M7, clocks on M4 to M7. M8 and M9 carry only
   the grid. Clock wires are estimated from placement with M5's resistance and
   capacitance.
-* Wire estimates (``flow/rc.tcl``): the capacitance of M2 to M7, and of the
-  average signal wire of the placement estimate, is taken 20% over the
-  platform's values. On the routed r8 the extraction gave signal nets 8 to
-  35% more capacitance than the global-route estimate, and the worst bank-bus
-  path 52 ps more delay, so setup met at global route and missed after
-  routing. Run r9 is the first with it.
+* Wire estimates (``flow/rc.tcl``): the capacitance of M2 to M7 on global
+  routes is taken 20% over the platform's values. On the routed r8 the
+  extraction gave signal nets 8 to 35% more capacitance than the global-route
+  estimate, and the worst bank-bus path 52 ps more delay, so setup met at
+  global route and missed after routing. The estimate from placement keeps the
+  platform's average wire: with the same 20% on it, the tree stage's setup
+  repair of r9's first start stood at -36 ps on 907 endpoints (r8 met there on
+  the platform's value). Run r9 is the first with it; ``make rc-compare``
+  holds its estimate against the extraction.
 * HB delay cells serve hold repair only. Slew and setup repair never use
   them, at any stage: on r6 two of them, used as wire buffers, cost 155 ps on
   the worst setup path.
