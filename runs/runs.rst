@@ -40,6 +40,10 @@ r8   last repair  +5.9    0      +8.3      left      n/a    n/a      n/a      3b
 r8   detail route -37.6   -936   +3.6      0         0      n/a      n/a      same, 14 threads, 3 h 28 min
 r8   repair       n/a     n/a    n/a       n/a       n/a    n/a      n/a      same, RSZ-0074 after 5 min
 r8   sign-off     -37.6   -936   -0.1      0         0      18,809   121,521  same, no routed repair (``noeco``)
+r9   clock tree   -36.2   -59445 n/a       n/a       n/a    n/a      n/a      407cff1, first start, stopped
+r9   clock tree   +3.8    0      +5.8      n/a       n/a    n/a      n/a      bf11ff3 (RTL 216772a), layer caps +20%
+r9   global route -25.0   -25    -12.2     left      n/a    n/a      n/a      same, 2 h 31 min, one endpoint each
+r9   last repair  +9.3    0      +4.1      left      n/a    n/a      n/a      same, 11 clock pins over 70 ps at SS
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -63,3 +67,9 @@ or resized. The r8 last repair row is the route stage's first step on
 global-route estimates; its detail route row is the routed repair stage's
 own extraction before it stopped (flow SDC). The r8 sign-off hold figure is
 ``shift`` at FF, the worst of both modes (``func``: +5.0 ps at FF).
+The first r9 clock tree row is the tree stage's setup repair when that start
+was stopped (the placement estimate 20% higher as well); its TNS is the
+repair's own figure. The r9 rows are not on r8's estimate: r9's global-route
+layer capacitances are 20% higher (``runs/r9_global_route.rst``). r9's
+detailed route was started after its last repair and had not finished when
+the session's work was recorded.

@@ -33,6 +33,15 @@ finished (`runs/r8_route.rst`). B0 ran on r7's final database up to its
 incremental route only. Every timing and power figure rests on the
 typical-only SRAM views and is an estimate.
 
+Run r9 (flow of bf11ff3, same RTL) carries a fix at each of r8's causes
+(global-route layer capacitances 20% higher, hold from `presetn` in the
+flow, padding around clock gates and clock buffers) and reached the end of
+global route and the last repair before detailed routing: setup +9.3 ps and
+hold +4.1 ps on the estimate, but 11 clock pins over 70 ps at SS (worst
+172.3 ps), and its global-route stage took 2 h 31 min. Its detailed route did
+not finish in the session; no figure of r9 is routed or signed off
+(`runs/r9_global_route.rst`).
+
 **RTL freeze** was declared at the RTL of 12490ea. Two changes followed. The first, with
 its reason from the r6 sign-off setup report at SS: the scheduler's head
 fields take a load enable instead of a clock gate (c2af1df), because the
@@ -92,32 +101,50 @@ nets; B0 has no routed database yet. Records: `runs/r8_route.rst`,
 * A0 setup at SS: -37.6 ps on r8, 115 endpoints on the intake's bank buses.
   The global-route estimate reads signal nets 8 to 35% under their extracted
   capacitance and clock nets over it, so these paths met by +5.9 ps before
-  routing and lost about 50 ps after it. The fix is to bring the estimates
-  to the extraction (or carry that margin) from placement on, then a new run.
-  r7's counter miss is gone with the RTL of 216772a.
+  routing and lost about 50 ps after it. From r9 the global-route layer
+  capacitances are 20% higher (`flow/rc.tcl`): r9 read -128 ps before its
+  global-route repair and +9.3 ps after the last repair, not yet routed;
+  whether 20% is right waits for `make rc-compare` on a routed r9. The same
+  20% on the placement estimate stopped r9's first start in the tree stage
+  (-36 ps on 907 endpoints) and was taken back. r7's counter miss is gone
+  with the RTL of 216772a.
 * A0 hold in `shift` at FF: -0.1 ps on `presetn` to the APB reset
-  synchronizer's first stage; not yet traced.
-* The last repair before detailed routing moved, parted and upsized clock
-  leaves (clock pins at TT 110.7 -> 59.2 ps) but also parted three tree
-  nodes, taken for leaves because a load inverter hangs on each; the script
-  now takes true leaves only (ae5836a), not yet run. The tree stage's own leaf
-  split parts a leaf once at its middle sink, which can leave a half as wide
-  as before; it is left as it is until the next run from the tree.
+  synchronizer's first stage. Cause: the flow never checked hold from
+  `presetn`, because the functional mode has none; from r9 it checks it as
+  in shift (+28.0 ps at FF on r9's global route), not yet routed. On r9's
+  global route one scan link (`g_login[33]` to `g_login[35]` `head_ptr[1]`)
+  stayed at -12.2 ps through 50 minutes of hold repair; the last repair
+  before detailed routing left hold at +4.1 ps.
+* Clock pins: the last repair before detailed routing moved, parted and
+  upsized clock leaves on r8 (clock pins at TT 110.7 -> 59.2 ps) but also
+  parted three tree nodes. It now takes true leaves only (ae5836a), and on
+  r9 this left 11 clock pins over 70 ps at SS (worst 172.3 ps at
+  `clock_gate_split_531/CLK`, behind `clkbuf_leaf_48_clk`, which drives
+  three clock gates over 147 um, two macro clock buffers and a delay buffer
+  and so is no true leaf); sign-off's clock-pin class would miss again. Not
+  yet fixed. The tree stage's own leaf split parts a leaf once at its middle
+  sink, which can leave a half as wide as before.
 * The routed repair stage never finished. On r7 this router routed the whole
   die again after any change (15 to 20 minutes a pass at 14 threads) and
   stopped on pins of untouched nets that had lost their access points
   (`DRT-1231`); on r8 the stage stopped in its slew repair on `RSZ-0074` (a
   net whose global route reaches one of its two pins). Neither cause is
-  found. The stage returns at once when the routed database needs no repair.
+  found; from r9 the stage times the nets it edits on placement estimates,
+  which need no global route (not yet run). The stage returns at once when
+  the routed database needs no repair.
   B0's ECO now strips every signal wire after its repair and routes the
-  whole die on the guides (`B0_ROUTE_ALL`, 09b0b2b), not yet run.
+  whole die on the guides (`B0_ROUTE_ALL`, 09b0b2b), not yet run; it first
+  checks that every signal net has a guide (`make b0-guides`: 0 of 123,991
+  without on r9's global route; the failure case passes). Whether a final
+  A0 database keeps every guide is not yet known.
 * Hold margin for B0: r8's routed hold is +5.0 ps at FF in `func`, short of
   the 10 ps margin that the routed repair was to restore; the B0 trial on r7
   reached +5.0 ps at FF with B0's 10 ps uncertainty.
 * `make signoff` from a clean checkout takes longer than a working session:
-  about six hours for A0 (r8: global route 72 minutes, detailed route 3 h
-  28 min at 14 threads) before B0's ECO and its route. Release 1.0 needs it
-  shorter.
+  about six hours for A0 on r8 (global route 72 minutes, detailed route 3 h
+  28 min at 14 threads), and r9's global route took 2 h 31 min (slew repair
+  60 minutes for 6,161 buffers and hold repair 50 minutes on the higher
+  estimate), before B0's ECO and its route. Release 1.0 needs it shorter.
 * B0: the limits of the lock are A0's; the B0 configuration cannot tighten
   the data transition or the hold uncertainty, so both come from the B0
   constraints (`eco/b0_constraints.patch`), which `signoff` times with. B0 has
@@ -173,6 +200,8 @@ model` also needs rumur (Debian package `rumur`).
 | `make global-place` | The flow through global placement with its checks, as CI runs it |
 | `make b0` | The B0 ECO on the A0 final database (variant `b0`); `b0-signoff` runs `signoff` on it with `signoff/fcrsp_sched_b0.toml` and the B0 checks |
 | `make layout-image` | The placement picture by unit |
+| `make rc-compare` | The global-route estimate of the detailed router's start database against the routed extraction, net by net |
+| `make b0-guides`, `b0-guides-fails` | Every signal net of the A0 database has a global-route guide (needed by B0's whole-die route), and its failure case |
 | `make figures FIGURES_STAGE=cts` or `final` | Slack, clock, hold-cell and B0 figures of a stage at each corner |
 | `make checks`, `make checks-fail-cases` | The project's own checks on the final database, and their failure cases |
 | `make views`, `make b0-views` | Hand-off views of A0 (`build/views/a0`) or B0 (`build/views/b0`) from the final database: GDS, LEF, netlist, SPEF, both SDCs, a Liberty model per corner, setup, hold and transition reports per mode and corner, and the verdict of the configuration's last whole `signoff` run on that database (the target fails without one) |
