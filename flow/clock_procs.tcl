@@ -16,9 +16,11 @@ proc leaf_slew {inst} {
 # On r8 the detailed router's last markers sat in two heaps of split clock
 # gates beside their BUFx12 tree buffers, and its tail passes to 0 markers
 # took about an hour (runs/r8_route.rst). Clock gates and clock buffers get
-# one empty site on each side at every legalization from the tree stage on, so
-# that their pins keep room for access. The padding lives in the session, so
-# each stage sets it again before it legalizes.
+# one empty site on each side at every legalization from the tree stage to the
+# last repair before detailed routing, so that their pins keep room for
+# access. The padding lives in the session, so each stage sets it again before
+# it legalizes. The routed repair and the B0 ECO legalize their new cells
+# without it.
 proc pad_clock_cells {} {
   set cells [concat [get_cells -quiet -filter "ref_name =~ ICG*" *] [get_cells -quiet -filter "ref_name =~ BUF*" clkbuf_*]]
   set_placement_padding -instances $cells -left 1 -right 1
