@@ -23,8 +23,11 @@ estimate_parasitics -global_routing
 # whose slew is drive-bound read about 0.72 of it.
 set clock_slew_limit 70.0
 # Sinks of one leaf that spread over more than this (width plus height) are
-# parted at their widest gap.
-set clock_span_limit [expr {60 * $micron}]
+# parted at their widest gap. At 60 um, on r9, a BUFx12 leaf
+# (clkbuf_leaf_81_clk_regs) stood beside seven of its registers and 48 um from
+# the other three, a span of 58.5 um, and they read 95.9 ps at SS after it was
+# upsized; 40 um parts such a leaf.
+set clock_span_limit [expr {40 * $micron}]
 # A leaf buffer farther than this from the centre of its sinks moves there.
 set clock_reach [expr {20 * $micron}]
 
@@ -53,6 +56,96 @@ proc clock_leaves {block} {
     }
   }
   return $leaves
+}
+
+# A copy of a clock buffer, fed from its input, takes a group of its sinks
+# and stands at x, y. Copy and net are named after the buffer and its net.
+proc copy_driver {block inst suffix group x y} {
+  set output [[$inst findITerm Y] getNet]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
+  set net [odb::dbNet_create $block "[$output getName]$suffix"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+}
+
+# A tree node can also drive sinks of its own: on r9 ``clkbuf_leaf_48_clk``
+# drove three clock gates spread over 147 um besides two macro clock buffers
+# and a delay buffer, and the worst clock pin, 172.3 ps at SS, sat behind it
+# (runs/r9_global_route.rst). Such a node is no leaf, so it is neither moved
+# nor upsized. Its end sinks (registers and clock gates; buffers and the
+# tree's load inverters are not end sinks) are judged by themselves, and a
+# group of them farther than the reach from the node gets a copy of it at its
+# centre, fed from the node's input; the node and its other sinks stay.
+proc end_sink {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[$iterm isInputSignal] && ![string match BUF* $master] && ![string match INV* $master]}]
+}
+
+proc mixed_nodes {block} {
+  set nodes {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set buffers 0
+    set ends 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[end_sink $iterm]} {
+        incr ends
+      } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers > 0 && $ends > 0} {
+      lappend nodes $inst
+    }
+  }
+  return $nodes
+}
+
+proc end_sink_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[end_sink $iterm]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc part_node {block inst span_limit reach} {
+  set output [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[end_sink $iterm]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  lassign [$inst getLocation] buffer_x buffer_y
+  set name [$inst getName]
+  set copies 0
+  set index 0
+  foreach group [sink_groups $sinks $span_limit] {
+    lassign [centre $group] x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
+      copy_driver $block $inst "_end$index" $group $x $y
+      incr copies
+    }
+    incr index
+  }
+  if {$copies > 0} {
+    utl::info FLW 957 "$name: $copies groups of its [llength $sinks] end sinks given a copy of it"
+  }
+  return $copies
 }
 
 proc report_clock_slew {label limit} {
@@ -159,19 +252,8 @@ proc place_leaf {block inst span_limit reach} {
   set index 0
   foreach group $groups {
     if {$index != $nearest} {
-      set copy [odb::dbInst_create $block [$inst getMaster] "${name}_part$index"]
-      set net [odb::dbNet_create $block "[$output getName]_part$index"]
-      $net setSigType CLOCK
-      [$copy findITerm A] connect [[$inst findITerm A] getNet]
-      [$copy findITerm Y] connect $net
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
       lassign [centre $group] x y
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
+      copy_driver $block $inst "_part$index" $group $x $y
       set changed 1
     }
     incr index
@@ -196,12 +278,23 @@ foreach inst [clock_leaves $block] {
     lappend slow_leaves $inst
   }
 }
+set slow_nodes {}
+foreach inst [mixed_nodes $block] {
+  if {[end_sink_slew $inst] > $clock_slew_limit} {
+    lappend slow_nodes $inst
+  }
+}
 global_route -start_incremental
 set changed 0
 foreach inst $slow_leaves {
   incr changed [place_leaf $block $inst $clock_span_limit $clock_reach]
 }
 utl::info FLW 954 "[llength $slow_leaves] clock leaves over $clock_slew_limit ps at SS, $changed moved or parted"
+set node_copies 0
+foreach inst $slow_nodes {
+  incr node_copies [part_node $block $inst $clock_span_limit $clock_reach]
+}
+utl::info FLW 958 "[llength $slow_nodes] tree nodes with end sinks over $clock_slew_limit ps at SS, $node_copies copies for their far sinks"
 global_connect
 pad_clock_cells
 detailed_placement

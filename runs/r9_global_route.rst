@@ -148,6 +148,48 @@ sign-off's clock-pin limit at TT would miss again. A fix needs the slow
 sinks judged pin by pin, and a node that drives buffers and sinks either
 given a leaf buffer of its own for its sinks or upsized; not written.
 
+Detailed route, stopped
+-----------------------
+
+After the last repair the detailed route ran at 14 threads: first pass
+67,046 markers in 24 min (r8: 61,449 in 21 min), second pass 13,231 in 32 min
+(r8: 11,235 in 27 min). The padding of clock cells therefore did not lower the early
+marker counts. The route was stopped in its third pass, because it could not
+finish within the session; no routed r9 database exists.
+
+Tree nodes with end sinks, tried on r9's global route
+-----------------------------------------------------
+
+``flow/drt_prepare.tcl`` now also takes tree nodes that drive end sinks
+(registers and clock gates) besides buffers: their end sinks are grouped as
+a leaf's are, and each group farther than 20 um from the node gets a copy of
+it at its centre, fed from the node's input; the node and its buffer sinks
+stay. A first try in a scratch session on ``5_1_grt.odb`` (two threads,
+beside the detailed route; the run's own database untouched) left 6 clock
+pins over 70 ps at SS, worst 95.9 ps behind ``clkbuf_leaf_81_clk_regs``, a
+BUFx12 leaf beside seven of its registers and 48 um from the other three
+(span 58.5 um, under the 60 um parting limit). With the limit at 40 um, the
+second try::
+
+  [INFO FLW-0954] 19 clock leaves over 70.0 ps at SS, 10 moved or parted
+  [INFO FLW-0957] clkbuf_leaf_48_clk: 2 groups of its 3 end sinks given a copy of it
+  [INFO FLW-0958] 4 tree nodes with end sinks over 70.0 ps at SS, 6 copies for their far sinks
+  [INFO FLW-0955] 9 leaf buffers over 70.0 ps at SS resized from BUFx4_ASAP7_75t_L to BUFx8_ASAP7_75t_L
+  [INFO FLW-0950] After resizing leaves: 10 clock pins over 70 ps at SS, worst 81.3 ps at clock_gate_split_128/CLK
+  [INFO FLW-0951] After the last repair: setup WNS 9.3 ps, hold WNS 4.1 ps, 1 slew and 0 capacitance violations
+
+================================ ============ ============ ============
+Clock pins at SS, estimates      run (r9)     first try    second try
+================================ ============ ============ ============
+Over 70 ps after the clock steps 11           6            10
+Worst                            172.3 ps     95.9 ps      81.3 ps
+================================ ============ ============ ============
+
+Setup and hold after the last repair are as in the run (+9.3 ps, +4.1 ps).
+The script is committed with the second try's settings; neither try has been
+routed, and 10 pins still read over 70 ps at SS (worst 81.3 ps at a split
+clock gate's clock pin, not yet traced).
+
 Guide check
 -----------
 

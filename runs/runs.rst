@@ -44,6 +44,7 @@ r9   clock tree   -36.2   -59445 n/a       n/a       n/a    n/a      n/a      40
 r9   clock tree   +3.8    0      +5.8      n/a       n/a    n/a      n/a      bf11ff3 (RTL 216772a), layer caps +20%
 r9   global route -25.0   -25    -12.2     left      n/a    n/a      n/a      same, 2 h 31 min, one endpoint each
 r9   last repair  +9.3    0      +4.1      left      n/a    n/a      n/a      same, 11 clock pins over 70 ps at SS
+r9   detail route n/a     n/a    n/a       n/a       13,231 n/a      n/a      same, stopped in pass 3 (markers of pass 2)
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -71,5 +72,5 @@ The first r9 clock tree row is the tree stage's setup repair when that start
 was stopped (the placement estimate 20% higher as well); its TNS is the
 repair's own figure. The r9 rows are not on r8's estimate: r9's global-route
 layer capacitances are 20% higher (``runs/r9_global_route.rst``). r9's
-detailed route was started after its last repair and had not finished when
-the session's work was recorded.
+detailed route was stopped in its third pass (its DRC figure is the second
+pass's marker count).

@@ -38,8 +38,9 @@ Run r9 (flow of bf11ff3, same RTL) carries a fix at each of r8's causes
 flow, padding around clock gates and clock buffers) and reached the end of
 global route and the last repair before detailed routing: setup +9.3 ps and
 hold +4.1 ps on the estimate, but 11 clock pins over 70 ps at SS (worst
-172.3 ps), and its global-route stage took 2 h 31 min. Its detailed route did
-not finish in the session; no figure of r9 is routed or signed off
+172.3 ps), and its global-route stage took 2 h 31 min. Its detailed route was
+stopped in its third pass (13,231 markers after the second, r8: 11,235), since
+it could not finish in the session; no figure of r9 is routed or signed off
 (`runs/r9_global_route.rst`).
 
 **RTL freeze** was declared at the RTL of 12490ea. Two changes followed. The first, with
@@ -121,8 +122,11 @@ nets; B0 has no routed database yet. Records: `runs/r8_route.rst`,
   r9 this left 11 clock pins over 70 ps at SS (worst 172.3 ps at
   `clock_gate_split_531/CLK`, behind `clkbuf_leaf_48_clk`, which drives
   three clock gates over 147 um, two macro clock buffers and a delay buffer
-  and so is no true leaf); sign-off's clock-pin class would miss again. Not
-  yet fixed. The tree stage's own leaf split parts a leaf once at its middle
+  and so is no true leaf); sign-off's clock-pin class would miss again. The
+  script now also gives far groups of such a node's own sinks a copy of it
+  and parts leaves over 40 um (was 60): tried in a scratch session on r9's
+  global route, 10 pins over 70 ps at SS, worst 81.3 ps; not routed, and
+  still over. The tree stage's own leaf split parts a leaf once at its middle
   sink, which can leave a half as wide as before.
 * The routed repair stage never finished. On r7 this router routed the whole
   die again after any change (15 to 20 minutes a pass at 14 threads) and
