@@ -229,6 +229,12 @@ Flow settings
   of its two pins (``RSZ-0074``). The new and resized cells
   are legalized with the rest locked, and the nets whose pins changed are
   routed again incrementally.
+* Last repair before detailed routing (``PRE_DETAIL_ROUTE_TCL``,
+  ``flow/drt_prepare.tcl``), on global-route estimates: clock leaves over
+  70 ps at SS are moved to their sinks and parted at their widest gap until
+  each group spans at most 40 um, a tree node that also drives registers or
+  clock gates gives each far group of them a copy of itself, and leaves still
+  slow are upsized; then data slew, and setup and hold where they fell short.
 * Clock gates and clock buffers get one empty site on each side at every
   legalization from the tree stage to the last repair before detailed
   routing (``pad_clock_cells`` in ``flow/clock_procs.tcl``). On r8 the
