@@ -38,20 +38,29 @@ set clock_reach [expr {20 * $micron}]
 # leaves because an inverter of the tree's load cells hangs on each; their
 # lighter copies clock whole subtrees earlier, and 4 of r8's 115 routed
 # setup misses are captured behind them (runs/r8_route.rst).
+proc clock_buffers {block} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+proc drives_buffer {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_leaves {block} {
   set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set leaf 1
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-        break
-      }
-    }
-    if {$leaf} {
+  foreach inst [clock_buffers $block] {
+    if {![drives_buffer $inst]} {
       lappend leaves $inst
     }
   }
@@ -91,21 +100,15 @@ proc end_sink {iterm} {
 
 proc mixed_nodes {block} {
   set nodes {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+  foreach inst [clock_buffers $block] {
+    if {![drives_buffer $inst]} {
       continue
     }
-    set buffers 0
-    set ends 0
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[end_sink $iterm]} {
-        incr ends
-      } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        incr buffers
+        lappend nodes $inst
+        break
       }
-    }
-    if {$buffers > 0 && $ends > 0} {
-      lappend nodes $inst
     }
   }
   return $nodes
