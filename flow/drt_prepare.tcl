@@ -18,10 +18,14 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 
-# A clock leaf is judged at the slow corner, at 70 ps. Leaves whose slew is
+# A clock leaf is judged at the slow corner, at 65 ps. Leaves whose slew is
 # wire-bound read almost the same at TT (r8: 75 ps at SS, 70 at TT); those
-# whose slew is drive-bound read about 0.72 of it.
-set clock_slew_limit 70.0
+# whose slew is drive-bound read about 0.72 of it. At 70 ps, r8's worst clock
+# pin read 69.7 ps here, 71.2 ps at SS after routing and 59.2 ps at TT in
+# sign-off, 0.8 ps inside its 60 ps (runs/r8_route.rst); r9's last repair left
+# pins at 71.0 ps behind BUFx4 leaves fed with 80 ps, which that margin does
+# not carry.
+set clock_slew_limit 65.0
 # Sinks of one leaf that spread over more than this (width plus height) are
 # parted at their widest gap. At 60 um, on r9, a BUFx12 leaf
 # (clkbuf_leaf_81_clk_regs) stood beside seven of its registers and 48 um from
@@ -308,22 +312,34 @@ report_clock_slew "After placing and parting leaves" $clock_slew_limit
 
 # CLOCK LEAVES: DRIVE
 # A leaf still over the limit has a compact group; its buffer is made larger,
-# in two steps.
+# in two steps. So is a tree node whose end sinks are still over it: on r9,
+# after the copies above, the three worst clock pins (81.3 ps at SS) were
+# clock gates within 9 um of their node, a BUFx4 (clkbuf_leaf_106_clk) that
+# also drives three buffers over 60 um.
 foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
   set master [[ord::get_db] findMaster $to]
   set resized 0
-  global_route -start_incremental
+  set slow {}
   foreach inst [clock_leaves $block] {
     if {[[$inst getMaster] getName] eq $from && [leaf_slew $inst] > $clock_slew_limit} {
-      $inst swapMaster $master
-      incr resized
+      lappend slow $inst
     }
+  }
+  foreach inst [mixed_nodes $block] {
+    if {[[$inst getMaster] getName] eq $from && [end_sink_slew $inst] > $clock_slew_limit} {
+      lappend slow $inst
+    }
+  }
+  global_route -start_incremental
+  foreach inst $slow {
+    $inst swapMaster $master
+    incr resized
   }
   pad_clock_cells
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt_resize.rpt
-  utl::info FLW 955 "$resized leaf buffers over $clock_slew_limit ps at SS resized from $from to $to"
+  utl::info FLW 955 "$resized leaf buffers and tree nodes over $clock_slew_limit ps at SS resized from $from to $to"
   estimate_parasitics -global_routing
 }
 report_clock_slew "After resizing leaves" $clock_slew_limit
