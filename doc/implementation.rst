@@ -231,10 +231,12 @@ Flow settings
   routed again incrementally.
 * Last repair before detailed routing (``PRE_DETAIL_ROUTE_TCL``,
   ``flow/drt_prepare.tcl``), on global-route estimates: clock leaves over
-  70 ps at SS are moved to their sinks and parted at their widest gap until
+  65 ps at SS are moved to their sinks and parted at their widest gap until
   each group spans at most 40 um, a tree node that also drives registers or
-  clock gates gives each far group of them a copy of itself, and leaves still
-  slow are upsized; then data slew, and setup and hold where they fell short.
+  clock gates gives each far group of them a copy of itself, and leaves and
+  such nodes still slow are upsized; then data slew, and setup and hold where
+  they fell short. The 65 ps keeps about 5 ps inside sign-off's 60 ps at TT:
+  at 70 ps r8's worst pin read 59.2 ps there.
 * Clock gates and clock buffers get one empty site on each side at every
   legalization from the tree stage to the last repair before detailed
   routing (``pad_clock_cells`` in ``flow/clock_procs.tcl``). On r8 the
