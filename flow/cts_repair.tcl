@@ -179,6 +179,11 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 944 "$split wide leaves split"
+
+# SCAN CHAINS BY CLOCK LEAF
+# With the leaves final, the chains are stitched again so that neighbours
+# share a leaf, before hold is repaired (scan_reorder.tcl).
+source $::env(BLOCK_FLOW_DIR)/scan_reorder.tcl
 global_connect
 estimate_parasitics -placement
 
