@@ -136,7 +136,23 @@ placement ``flow/scan_stitch.tcl`` stitches 16 chains:
 
 At 48 logins the clk chains hold 1,429 or 1,430 flops and the pclk chain
 181. ``reports/.../scan_chains.txt`` under the build folder lists each
-chain in order.
+chain in order as stitched at placement.
+
+Once the clock tree is built, and before its repair, the tree stage stitches
+the chains again by clock leaf (``flow/scan_reorder.tcl``, from b4f9014).
+At placement no leaf exists yet, so neighbours in a band sit under different
+leaves, and each such link is a hold path with the leaves' skew and only a
+wire of data delay: on r9, 8,437 of 9,881 hold cells sat on scan-input
+paths. The clk leaves (the nets on the flops' clock pins) are dealt whole to
+chains 0 to 14 by the height of their centre, in bands of about equal
+count, and run west along the lower half of each band and back east along
+the upper half, each leaf's flops together. Chain 15 keeps the pclk flops,
+each chain keeps its scan input, its output gate and a last flop that is no
+synchronizer stage, and buffers and hold cells that fed only scan inputs
+left behind are removed. On r10 the links between leaves fell from 16,196
+to 2,967, the chains hold 181 and 1,419 to 1,439 flops, and the tree stage
+placed 1,851 hold buffers (r9: 5,365). The placement stage's chain list is
+then out of date; the scan shift check walks the final database.
 
 Constraints
 -----------

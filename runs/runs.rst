@@ -45,6 +45,9 @@ r9   clock tree   +3.8    0      +5.8      n/a       n/a    n/a      n/a      bf
 r9   global route -25.0   -25    -12.2     left      n/a    n/a      n/a      same, 2 h 31 min, one endpoint each
 r9   last repair  +9.3    0      +4.1      left      n/a    n/a      n/a      same, 11 clock pins over 70 ps at SS
 r9   detail route n/a     n/a    n/a       n/a       13,231 n/a      n/a      same, stopped in pass 3 (markers of pass 2)
+r9   last repair  +9.5    0      +4.3      left      n/a    n/a      n/a      d202d80 on r9's global route, worst clock pin 66.9 ps at SS
+r9   detail route n/a     n/a    n/a       n/a       669    n/a      n/a      same, 14 threads, stopped in pass 10 after 3 h 51 min
+r10  clock tree   +3.6    0      +8.9      n/a       n/a    n/a      n/a      b4f9014 on r9's placement, chains by leaf, 1,851 hold buffers
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -73,4 +76,8 @@ was stopped (the placement estimate 20% higher as well); its TNS is the
 repair's own figure. The r9 rows are not on r8's estimate: r9's global-route
 layer capacitances are 20% higher (``runs/r9_global_route.rst``). r9's
 detailed route was stopped in its third pass (its DRC figure is the second
-pass's marker count).
+pass's marker count). The second r9 last repair and detail route rows are
+the detailed-route stage that started from the same global route with the
+last repair of d202d80 (``runs/r9_route.rst``); its DRC figure is the
+ninth pass's marker count. The r10 clock tree row is
+the tree stage of b4f9014 on r9's placed database, on one thread.

@@ -38,10 +38,26 @@ Run r9 (flow of bf11ff3, same RTL) carries a fix at each of r8's causes
 flow, padding around clock gates and clock buffers) and reached the end of
 global route and the last repair before detailed routing: setup +9.3 ps and
 hold +4.1 ps on the estimate, but 11 clock pins over 70 ps at SS (worst
-172.3 ps), and its global-route stage took 2 h 31 min. Its detailed route was
-stopped in its third pass (13,231 markers after the second, r8: 11,235), since
-it could not finish in the session; no figure of r9 is routed or signed off
-(`runs/r9_global_route.rst`).
+172.3 ps), and its global-route stage took 2 h 31 min (`runs/r9_global_route.rst`).
+Its detailed-route stage then ran from the same global route with the last
+repair of d202d80 (clock pins judged at 65 ps at SS, slow tree nodes
+upsized): no clock pin over 70 ps at SS (worst 66.9 ps), setup +9.5 ps, hold
++4.3 ps on the estimate. The router's markers stayed in one heap of frame
+builder counters (860 of 899 after the sixth pass), where 740 hold cells
+feed scan inputs. It was stopped in its tenth pass after 3 h 51 min (669
+markers after the ninth; r8: 0 after its twelfth), since it could not end
+within the session. No figure of r9 is routed or signed off
+(`runs/r9_route.rst`).
+
+The heap's cause is the scan stitch: chains are stitched by location at
+placement, before the tree, so 16,196 of 21,609 links join flops of
+different clock leaves, and 8,437 of r9's 9,881 hold cells sit on scan-input
+paths. The tree stage now stitches the chains again by clock leaf before its
+repair (b4f9014). Run r10 (r9's placed database, tree stage of b4f9014):
+links between leaves 2,967, hold buffers 1,851 (r9: 5,365), setup +3.6 ps
+and hold +8.9 ps after the tree stage (r9: +3.8 and +5.8 ps); the project's scan
+shift check passes through all 16 chains on that database. r10's global
+route had not ended when this was written.
 
 **RTL freeze** was declared at the RTL of 12490ea. Two changes followed. The first, with
 its reason from the r6 sign-off setup report at SS: the scheduler's head
@@ -124,10 +140,12 @@ nets; B0 has no routed database yet. Records: `runs/r8_route.rst`,
   three clock gates over 147 um, two macro clock buffers and a delay buffer
   and so is no true leaf); sign-off's clock-pin class would miss again. The
   script now also gives far groups of such a node's own sinks a copy of it
-  and parts leaves over 40 um (was 60): tried in a scratch session on r9's
-  global route, 10 pins over 70 ps at SS, worst 81.3 ps; not routed, and
-  still over. The tree stage's own leaf split parts a leaf once at its middle
-  sink, which can leave a half as wide as before.
+  and parts leaves over 40 um (was 60): 10 pins over 70 ps at SS, worst
+  81.3 ps, three clock gates beside a BUFx4 node. From d202d80 the last
+  repair judges at 65 ps (r8's 70 ps left 0.8 ps inside sign-off's 60 ps at
+  TT) and upsizes such nodes too: on r9, worst 66.9 ps at SS before routing.
+  Not yet routed or read at TT. The tree stage's own leaf split parts a leaf
+  once at its middle sink, which can leave a half as wide as before.
 * The routed repair stage never finished. On r7 this router routed the whole
   die again after any change (15 to 20 minutes a pass at 14 threads) and
   stopped on pins of untouched nets that had lost their access points
@@ -149,6 +167,10 @@ nets; B0 has no routed database yet. Records: `runs/r8_route.rst`,
   28 min at 14 threads), and r9's global route took 2 h 31 min (slew repair
   60 minutes for 6,161 buffers and hold repair 50 minutes on the higher
   estimate), before B0's ECO and its route. Release 1.0 needs it shorter.
+  Most of r9's hold cells sat on scan links between clock leaves; with the
+  chains stitched by leaf (b4f9014) the tree stage of r10 placed 1,851 hold
+  buffers instead of 5,365, which should shorten the hold repair and the
+  detailed route's tail; not yet measured past the tree stage.
 * B0: the limits of the lock are A0's; the B0 configuration cannot tighten
   the data transition or the hold uncertainty, so both come from the B0
   constraints (`eco/b0_constraints.patch`), which `signoff` times with. B0 has
