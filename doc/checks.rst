@@ -206,8 +206,11 @@ machine. Most of the shift check is the Icarus simulation itself, 4.6 minutes
 for 1,686 cycles.
 
 The chains hold 1,429 or 1,430 flops (chains 0 to 14, ``clk``) and 181 flops
-(chain 15, ``pclk``), 21,624 in all, with no buffer or inverter between flops,
-so each inverts once per flop.
+(chain 15, ``pclk``), 21,624 in all on r6 (21,625 on r10, at the RTL of
+216772a), with no buffer or inverter between flops, so each inverts once per
+flop. From b4f9014 the tree stage stitches the
+chains again by clock leaf; on r10's tree-stage database the check passed
+through chains of 181 and 1,419 to 1,439 flops.
 
 =========================== =============== ============ ========
 Target                      Value           Limit        Verdict

@@ -129,8 +129,11 @@ Chain Input            Output            Clock    Flops on r6
 * Functional mode: both low. ``scan_out`` is then held low by a gate with
   ``scan_en`` at each output.
 * The scan flops have only an inverted output, so every link inverts, and a
-  chain of odd length (1,429 or 181 flops) delivers its input inverted. The
-  pattern generator reads the order and polarity from the netlist.
+  chain of odd length (1,429 or 181 flops on r6) delivers its input inverted.
+  From b4f9014 the tree stage stitches the chains again by clock leaf, so
+  their lengths follow the layout (r10's tree stage: 181 and 1,419 to 1,439
+  flops). The pattern generator reads the order, the lengths and the
+  polarity from the netlist.
 * ``scan_en`` is held constant by case analysis in both modes, so its own
   arrival at its loads is not timed. On r6, with the shift SDC at SS and the
   case analysis removed, it reaches its last loads (the capture registers of
