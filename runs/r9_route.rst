@@ -126,5 +126,18 @@ The new links load some flop outputs that already drive logic, and the slew
 repair took 529 more buffers for them. The project's scan shift check on
 r10's tree-stage database (``make scan-shift CHECKS_DB=.../r10/4_1_cts.odb``)
 shifts through all 16 chains as traced: ``scan_shift: PASS, 16 chains, 1695
-shift cycles``. r10's global route was started
-beside r9's detailed route (8 threads); its result is in the table of runs.
+shift cycles``. r10's global route (ORFS ``do-5_1_grt``, 8 threads, global-route margin
+25 ps, beside r9's detailed route at first) read, on global-route estimates::
+
+  worst slack max -106.35
+  worst slack min -22.03
+  [INFO RSZ-0034] Found 3990 slew violations.
+  [INFO RSZ-0038] Inserted 6205 buffers in 3280 nets.
+  Took 3580 seconds: repair_design -verbose -slew_margin 40
+  [INFO RSZ-0094] Found 3936 endpoints with setup violations.
+
+(r9: -128.2 and -12.8 ps before repair, 4,017 slew violations, 6,161
+buffers in 3,595 s.) The slew repair on the higher layer capacitances is
+as long as r9's and does not depend on the scan links. The stage was still
+in its setup repair when the work was landed, and it ended with the session,
+so r10 has no global-route database and its hold repair is not measured.

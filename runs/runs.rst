@@ -48,6 +48,7 @@ r9   detail route n/a     n/a    n/a       n/a       13,231 n/a      n/a      sa
 r9   last repair  +9.5    0      +4.3      left      n/a    n/a      n/a      d202d80 on r9's global route, worst clock pin 66.9 ps at SS
 r9   detail route n/a     n/a    n/a       n/a       669    n/a      n/a      same, 14 threads, stopped in pass 10 after 3 h 51 min
 r10  clock tree   +3.6    0      +8.9      n/a       n/a    n/a      n/a      b4f9014 on r9's placement, chains by leaf, 1,851 hold buffers
+r10  global route -106.4  n/a    -22.0     n/a       n/a    n/a      n/a      same, before repair; stopped in its setup repair
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -80,4 +81,5 @@ pass's marker count). The second r9 last repair and detail route rows are
 the detailed-route stage that started from the same global route with the
 last repair of d202d80 (``runs/r9_route.rst``); its DRC figure is the
 ninth pass's marker count. The r10 clock tree row is
-the tree stage of b4f9014 on r9's placed database, on one thread.
+the tree stage of b4f9014 on r9's placed database, on one thread. Its global route row is the figure before
+the repair; the stage did not end.

@@ -57,7 +57,9 @@ repair (b4f9014). Run r10 (r9's placed database, tree stage of b4f9014):
 links between leaves 2,967, hold buffers 1,851 (r9: 5,365), setup +3.6 ps
 and hold +8.9 ps after the tree stage (r9: +3.8 and +5.8 ps); the project's scan
 shift check passes through all 16 chains on that database. r10's global
-route had not ended when this was written.
+route read setup -106.4 ps before its repair (r9: -128.2) and took 60
+minutes for its slew repair, as r9 did; it was stopped in its setup repair,
+so r10 has no global-route database.
 
 **RTL freeze** was declared at the RTL of 12490ea. Two changes followed. The first, with
 its reason from the r6 sign-off setup report at SS: the scheduler's head
