@@ -181,8 +181,9 @@ foreach flops $stitched {
 }
 
 # The clk leaves are dealt to chains 0 to 14 by the height of their centre.
-set leaves [lsort -integer -index 2 [flop_leaves [concat {*}[lrange $stitched 0 14]]]]
-set total [llength [concat {*}[lrange $stitched 0 14]]]
+set clk_flops [concat {*}[lrange $stitched 0 14]]
+set leaves [lsort -integer -index 2 [flop_leaves $clk_flops]]
+set total [llength $clk_flops]
 set bands {}
 set band {}
 set count 0
