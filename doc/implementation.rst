@@ -250,7 +250,8 @@ Flow settings
   65 ps at SS are moved to their sinks and parted at their widest gap until
   each group spans at most 40 um, a tree node that also drives registers or
   clock gates gives each far group of them a copy of itself, and leaves and
-  such nodes still slow are upsized; then data slew, and setup and hold where
+  such nodes still slow are upsized, and so are slow clock gates (up to
+  ICGx5); then data slew, and setup and hold where
   they fell short. The 65 ps keeps about 5 ps inside sign-off's 60 ps at TT:
   at 70 ps r8's worst pin read 59.2 ps there. Its setup repair removes no
   buffers (from 79d9847), as the routed repair and B0 do not: it runs inside
@@ -331,15 +332,26 @@ Clock tree
 ----------
 
 Most registers sit behind one of 779 clock gates, which drive from 9 to 292
-registers. The tree builder gives every gated net a subtree and then delays
+registers. Left alone, the tree builder gives every gated net a subtree and then delays
 the other branches to match the deepest one, so before any change the
 register arrivals spread by 130 ps and hold repair could not finish (run r4).
 We shape the tree in three steps around the stock builder:
 
-* Before the tree, every gate that drives more than 20 registers is copied
-  until each copy drives at most 20 registers placed together
+* Before the tree, every gate that drives more than 20 registers, or
+  registers that span more than 40 um (width plus height), is copied until
+  each copy drives at most 20 registers within 40 um
   (``flow/clock_gate_split.tcl``), so that every gate sits at leaf level. The
-  copies share the enable. The 171 large gates become 948.
+  copies share the enable. Every gate and copy stands at the centre of its
+  registers. On r11's placement, 175 gates gain 932 copies.
+* The tree is built from the two clock ports only (``-clk_nets {clk pclk}``
+  in ``CTS_ARGS``), so that each gate drives its registers itself. Left to
+  find every clock net, the builder built a tree below each gate as well: on
+  r10 a BUFx12 root and two BUFx12 below it for about 12 registers, 5,391
+  buffers and 1,100 um2 under 1,368 gates, and the detailed router's last
+  markers lay in their heaps (``runs/r10_route.rst``). After the tree, and
+  again in the last repair before detailed routing, a gate whose registers
+  see a slow clock is made larger, one size a round up to ICGx5
+  (``size_gates`` in ``flow/clock_procs.tcl``; ``runs/r11_clock_tree.rst``).
 * The sixteen macro clock pins are taken off the net before the tree and
   hung afterwards on a BUFx4 of their own at the pin edge, fed from the ungated
   net above the leaf of the nearest register on the same clock.

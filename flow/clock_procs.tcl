@@ -1,10 +1,11 @@
 # Procedures shared by the tree stage (cts_repair.tcl) and the last repair
 # before detailed routing (drt_prepare.tcl).
 
-# The worst slew at the input pins that a clock buffer drives
-proc leaf_slew {inst} {
+# The worst slew at the input pins that a clock buffer (output Y) or a clock
+# gate (output GCLK) drives
+proc leaf_slew {inst {output Y}} {
   set worst 0.0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
     }
@@ -25,4 +26,50 @@ proc pad_clock_cells {} {
   set cells [concat [get_cells -quiet -filter "ref_name =~ ICG*" *] [get_cells -quiet -filter "ref_name =~ BUF*" clkbuf_*]]
   set_placement_padding -instances $cells -left 1 -right 1
   utl::info FLW 956 "[llength $cells] clock gates and clock buffers padded by one site on each side"
+}
+
+# CLOCK GATE DRIVE
+# The tree is built from the clock ports only (-clk_nets in CTS_ARGS), so each
+# split gate drives its registers (at most 20) itself, with no tree of its own
+# below it. A gate whose registers then see a slow clock is made larger, one
+# size a round, up to ICGx5. The caller estimates the parasitics again with
+# the estimate of its stage.
+proc gate_slew {inst} {
+  return [leaf_slew $inst GCLK]
+}
+
+proc size_gates {block limit estimate} {
+  set next [dict create ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
+  set sized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set slow {}
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {[dict exists $next $name] && [gate_slew $inst] > $limit} {
+        lappend slow [list $inst [dict get $next $name]]
+      }
+    }
+    if {$slow eq {}} {
+      break
+    }
+    foreach entry $slow {
+      lassign $entry inst to
+      $inst swapMaster [[ord::get_db] findMaster $to]
+    }
+    incr sized [llength $slow]
+    {*}$estimate
+  }
+  set worst 0.0
+  set over 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set slew [gate_slew $inst]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        incr over
+      }
+    }
+  }
+  utl::info FLW 959 [format "%d clock gate sizes raised; %d gates over %.1f ps at SS, worst %.1f ps" $sized $over $limit $worst]
 }

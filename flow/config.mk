@@ -74,10 +74,18 @@ export PRE_CTS_TCL    = $(FLOW_DIR)cts_prepare.tcl
 export POST_CTS_TCL   = $(FLOW_DIR)cts_repair.tcl
 export BLOCK_SDC_FILE = $(SDC_FILE)
 export BLOCK_FLOW_DIR = $(FLOW_DIR)
+# The tree is built from the two clock ports only. Left to find every clock
+# net, the builder also built a tree below each of the 1,368 split clock
+# gates: a BUFx12 root and two BUFx12 below it for about 12 registers, 5,391
+# buffers and 1,100 um2 in all on r10, and the detailed router's last markers
+# lay in the heaps of these buffers beside the frame builder's counter gates
+# (runs/r10_route.rst). Each gate now drives its registers itself, as the
+# split intends, and the tree stage sizes it (clock_procs.tcl).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_buffer BUFx4_ASAP7_75t_L \
-                  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+                  -clk_nets {clk pclk}
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2

@@ -111,6 +111,7 @@ foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
   utl::info FLW 938 "$resized leaf buffers over 75 ps at SS resized from $from to $to"
   estimate_parasitics -placement
 }
+size_gates $block 75.0 {estimate_parasitics -placement}
 
 # WIDE LEAVES
 # A leaf whose registers spread over about 100 um reached 110 ps at TT on the

@@ -344,6 +344,18 @@ foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
 }
 report_clock_slew "After resizing leaves" $clock_slew_limit
 
+# CLOCK GATES: DRIVE
+# A split gate drives its registers itself (clock_procs.tcl); one whose
+# registers are over the limit on the global routes is made larger.
+global_route -start_incremental
+size_gates $block $clock_slew_limit {estimate_parasitics -placement}
+pad_clock_cells
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt_gates.rpt
+estimate_parasitics -global_routing
+report_clock_slew "After sizing clock gates" $clock_slew_limit
+
 # DATA SLEW, SETUP AND HOLD
 # Slew is repaired with the flow's margin. Setup and hold are repaired only
 # where the steps above left them short: setup under the flow's margin, hold

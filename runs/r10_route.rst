@@ -91,14 +91,56 @@ HB hold cells (global route)    9,881          2,209
 Detailed route
 --------------
 
-Started at 14:18 (14 threads). First pass: 69,898 markers in 24 min 43 s
-(r9: 67,335 in 24 min; r8: 61,449 in 21 min), peak 24.1 GB. Second pass: 14,428 markers in 32 min
-(r9: 13,193 in 32 min; r8: 11,235 in 27 min), peak 25.6 GB. Two passes do
-not show whether r9's heap is gone; it first stood out in r9's fourth to
-sixth passes.
+First start at 14:18 (14 threads): 69,898 markers after the first pass
+(24 min 43 s; r9: 67,335 in 24 min; r8: 61,449 in 21 min) and 14,428 after
+the second (32 min; r9: 13,193; r8: 11,235), peak 25.6 GB. It was stopped in
+its third pass when the work was landed.
 
-The route was stopped in its third pass when the work was landed, since at r8's pace (3 h
-28 min) it could not end within the session: r10 has no routed database,
-and whether the heap of r9's fourth to ninth passes is gone is not yet
-seen. r10's global-route database (``5_1_grt.odb``) stays in the build
-folder; the next start of the detailed-route stage begins from it.
+The stage was started again from the same global-route database (ORFS
+``do-5_2_route``, 14 threads, flow of 265cf2e, whose last repair is that of
+79d9847). The last repair gave the same figures as above, and the route the
+same first two counts, 69,898 and 14,428, so the route repeats at a fixed
+thread count. Markers by pass:
+
+==== ======= ==== ======= ==== ======= ==== =======
+Pass Markers Pass Markers Pass Markers Pass Markers
+==== ======= ==== ======= ==== ======= ==== =======
+1    69,898  5    834     9    316     13   65
+2    14,428  6    558     10   258
+3    12,158  7    455     11   164
+4    1,584   8    374     12   101
+==== ======= ==== ======= ==== ======= ==== =======
+
+r9 stood at 669 markers after its ninth pass, r10 at 316. From the tenth
+pass on each pass takes 10 to 15 minutes of wall time but about 26 minutes
+of processor time on 14 threads (``cpu time = 00:25:52, elapsed time =
+00:14:50`` for the eleventh): the few windows left with markers keep fewer
+than two threads busy.
+
+Where the markers stand
+-----------------------
+
+The router's report after the sixth pass (``5_route_drc.rpt-5.rpt``, 558
+markers, read by a scratch script) holds 215 metal spacing, 137
+end-of-line keep-out, 92 shorts, 45 cut spacing and 35 end-of-line spacing
+markers, mostly on M3 (209) and M4 (171). They lie along the south edge,
+y 0 to 40 um: 150 in x 80 to 100 um, 270 in x 100 to 120 um, 68 in x 200 to
+220 um and 64 in x 160 to 180 um. The nets they name are, after signal nets
+without a name, the clock nets of split gates (``clknet_*_clock_gate_split_net_*``,
+``clock_gate_split_net_*``) and of the frame builder's counter gates
+(``u_frame_builder.g_rsn[*].rsn_clk`` and its tree nets, and the gates'
+enable nets). Where r9's router heaped, r10 has 17 hold cells (r9: 771), so
+the hold cells were not the heap's only cause.
+
+What stands there, read from r10's database after the last repair (scratch
+scripts, not committed): in x 100 to 122 um, y 0 to 40 um, 2,855 cells with
+582 um2 on 880 um2 (66%), of them 919 scan flops, 52 clock gates and 177
+BUFx12. Over the die the tree builder built a tree below each of the 1,368
+clock gates (the 123 gates of the RTL and their split copies), about 12.5
+registers each: a BUFx12 root and two BUFx12 below it, with a load cell,
+for 1,272 of the gates, 5,391 buffers and 1,100 um2 in all, 6% of the
+18,482 um2 of cells. The design holds 4,828 BUFx12. The gate split of the
+tree stage (``flow/clock_gate_split.tcl``) meant each copy to drive its
+cluster itself, like a leaf buffer; the tree builder, finding every clock
+net by itself, built a tree below each copy as well. The fix and its tree
+stage are in ``runs/r11_clock_tree.rst``.

@@ -65,9 +65,22 @@ heap (r9: 771). Its last repair before detailed routing first stopped on
 `GRT-0228` after its setup repair removed a buffer inside the incremental
 route; from 79d9847 it removes none, and it then left setup -0.02 ps, hold
 +8.9 ps, no data pin over slew and no clock pin over 65 ps at SS (worst
-64.9 ps). Its detailed route (14 threads) had 69,898 and 14,428 markers after
-its first two passes (r9: 67,335 and 13,193) and was stopped when the work was landed, so r10
-has no routed database yet (`runs/r10_route.rst`).
+64.9 ps). Its detailed route (14 threads), started again from that global route,
+repeated the first two counts (69,898 and 14,428) and went down to 65
+markers after its 13th pass (r9: 669 after its ninth, r10 316); its tail
+passes keep fewer than two of the 14 threads busy, and it did not end
+within the working time, so r10 has no routed database (`runs/r10_route.rst`).
+
+The markers that stay sit along the south edge, on the clock nets of split
+clock gates and of the frame builder's counter gates. The tree builder,
+finding every clock net by itself, had built a tree below each of the 1,368
+gates and gate copies (a BUFx12 root and two BUFx12 for about 12 registers:
+5,391 buffers, 1,100 um2). From the commit that records this, the tree is
+built from the two clock ports only, each gate drives its registers itself,
+split also by span (40 um) and placed at their centre, and is sized up to
+ICGx5 where its registers see a slow clock. Run r11, the tree stage on r9's
+placed database with this change, is in `runs/r11_clock_tree.rst`; it has
+not yet reached global route.
 
 **RTL freeze** was declared at the RTL of 12490ea. Two changes followed. The first, with
 its reason from the r6 sign-off setup report at SS: the scheduler's head
@@ -155,7 +168,9 @@ nets; B0 has no routed database yet. Records: `runs/r8_route.rst`,
   81.3 ps, three clock gates beside a BUFx4 node. From d202d80 the last
   repair judges at 65 ps (r8's 70 ps left 0.8 ps inside sign-off's 60 ps at
   TT) and upsizes such nodes too: on r9, worst 66.9 ps at SS before routing,
-  on r10 64.9 ps. Not yet routed or read at TT. The tree stage's own leaf split parts a leaf
+  on r10 64.9 ps. Not yet routed or read at TT. From r11 each clock gate
+  drives its registers itself; the tree stage and the last repair size slow
+  gates up to ICGx5, but cannot part a gate. The tree stage's own leaf split parts a leaf
   once at its middle sink, which can leave a half as wide as before.
 * The routed repair stage never finished. On r7 this router routed the whole
   die again after any change (15 to 20 minutes a pass at 14 threads) and
@@ -181,8 +196,10 @@ nets; B0 has no routed database yet. Records: `runs/r8_route.rst`,
   Most of r9's hold cells sat on scan links between clock leaves; with the
   chains stitched by leaf (b4f9014) the tree stage of r10 placed 1,851 hold
   buffers instead of 5,365, and r10's global route took 2 h 16 min (hold
-  repair 20 minutes, slew repair 72 minutes for 6,205 buffers). Whether the
-  detailed route's tail is shorter is not yet measured.
+  repair 20 minutes, slew repair 72 minutes for 6,205 buffers). r10's
+  detailed route still had 65 markers after 13 passes and about 4 hours,
+  its last markers beside the trees that the builder put below the clock
+  gates; r11 builds none (not yet routed).
 * B0: the limits of the lock are A0's; the B0 configuration cannot tighten
   the data transition or the hold uncertainty, so both come from the B0
   constraints (`eco/b0_constraints.patch`), which `signoff` times with. B0 has
