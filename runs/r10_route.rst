@@ -106,7 +106,7 @@ thread count. Markers by pass:
 Pass Markers Pass Markers Pass Markers Pass Markers
 ==== ======= ==== ======= ==== ======= ==== =======
 1    69,898  5    834     9    316     13   65
-2    14,428  6    558     10   258
+2    14,428  6    558     10   258     14   55
 3    12,158  7    455     11   164
 4    1,584   8    374     12   101
 ==== ======= ==== ======= ==== ======= ==== =======
@@ -115,7 +115,9 @@ r9 stood at 669 markers after its ninth pass, r10 at 316. From the tenth
 pass on each pass takes 10 to 15 minutes of wall time but about 26 minutes
 of processor time on 14 threads (``cpu time = 00:25:52, elapsed time =
 00:14:50`` for the eleventh): the few windows left with markers keep fewer
-than two threads busy.
+than two threads busy. The 14th pass (the router's 13th guide-tile pass)
+took about 48 minutes, most of it on one busy thread. The route was stopped
+in its 15th pass when the work was landed, so r10 has no routed database.
 
 Where the markers stand
 -----------------------

@@ -61,7 +61,7 @@ short of its 10 ps margin. The clock pins over the limit at the tree stage
 are the last repair's to mend on global routes (r10: 77.7 ps here, 64.9 ps
 after that repair); it sizes gates as well now, but cannot part them.
 
-The fourth column's flow is the one committed with this record. Against
+The fourth column's flow is that of f14619b. Against
 r10 it has 4,753 fewer cells and 990 um2 less cell area, 89 fewer hold
 buffers, 73 ps less skew before the repair, the same worst clock pin, and
 1.2 ps less hold at FF. It has not yet reached global route: its global

@@ -53,8 +53,8 @@ r10  global route -20.3   -20    +0.2      left      n/a    n/a      117,062  a6
 r10  last repair  failed  n/a    n/a       n/a       n/a    n/a      n/a      a63f121, GRT-0228 after buffer removal
 r10  last repair  -0.0    0      +8.9      0         n/a    n/a      n/a      79d9847, 0 clock pins over 65 ps at SS
 r10  detail route n/a     n/a    n/a       n/a       14,428 n/a      n/a      same, 14 threads, stopped in pass 3 (markers of pass 2)
-r10  detail route n/a     n/a    n/a       n/a       65     n/a      n/a      265cf2e, second start, not ended (markers of pass 13)
-r11  clock tree   +5.8    0      +7.7      n/a       n/a    16,474   105,540  flow of runs/r11_clock_tree.rst, r9's placement
+r10  detail route n/a     n/a    n/a       n/a       55     n/a      n/a      265cf2e, second start, not ended (markers of pass 14)
+r11  clock tree   +5.8    0      +7.7      n/a       n/a    16,474   105,540  f14619b on r9's placement, no tree below gates
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -93,6 +93,6 @@ the repair; that start did not end. The second start ended
 scratch script. The r10
 detail route's DRC figure is its second pass's marker count. Its second detail route row is the stage started
 again from the same global route; it did not end within the working time,
-and its DRC figure is the 13th pass's marker count. The r11 clock tree row
+and its DRC figure is the 14th pass's marker count. The r11 clock tree row
 is the fourth tree stage of ``runs/r11_clock_tree.rst`` (hold at FF from
 ``make figures``), on one thread.

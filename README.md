@@ -66,8 +66,8 @@ heap (r9: 771). Its last repair before detailed routing first stopped on
 route; from 79d9847 it removes none, and it then left setup -0.02 ps, hold
 +8.9 ps, no data pin over slew and no clock pin over 65 ps at SS (worst
 64.9 ps). Its detailed route (14 threads), started again from that global route,
-repeated the first two counts (69,898 and 14,428) and went down to 65
-markers after its 13th pass (r9: 669 after its ninth, r10 316); its tail
+repeated the first two counts (69,898 and 14,428) and went down to 55
+markers after its 14th pass (r9: 669 after its ninth, r10 316); its tail
 passes keep fewer than two of the 14 threads busy, and it did not end
 within the working time, so r10 has no routed database (`runs/r10_route.rst`).
 
@@ -75,7 +75,7 @@ The markers that stay sit along the south edge, on the clock nets of split
 clock gates and of the frame builder's counter gates. The tree builder,
 finding every clock net by itself, had built a tree below each of the 1,368
 gates and gate copies (a BUFx12 root and two BUFx12 for about 12 registers:
-5,391 buffers, 1,100 um2). From the commit that records this, the tree is
+5,391 buffers, 1,100 um2). From f14619b the tree is
 built from the two clock ports only, each gate drives its registers itself,
 split also by span (40 um) and placed at their centre, and is sized up to
 ICGx5 where its registers see a slow clock. Run r11, the tree stage on r9's
@@ -197,7 +197,7 @@ nets; B0 has no routed database yet. Records: `runs/r8_route.rst`,
   chains stitched by leaf (b4f9014) the tree stage of r10 placed 1,851 hold
   buffers instead of 5,365, and r10's global route took 2 h 16 min (hold
   repair 20 minutes, slew repair 72 minutes for 6,205 buffers). r10's
-  detailed route still had 65 markers after 13 passes and about 4 hours,
+  detailed route still had 55 markers after 14 passes and over 5 hours,
   its last markers beside the trees that the builder put below the clock
   gates; r11 builds none (not yet routed).
 * B0: the limits of the lock are A0's; the B0 configuration cannot tighten
