@@ -229,6 +229,7 @@ File                           Contents
 ``fcrsp_sched.spef``           Parasitics from OpenRCX, for every corner
 ``fcrsp_sched_func.sdc``       Constraints of functional mode
 ``fcrsp_sched_shift.sdc``      Constraints of scan shift
+``fcrsp_sched_*_resolved.sdc`` The same with the port budgets' reference pins written out
 ``fcrsp_sched_slow.lib``       Timing model at SS, 0.63 V, 100 C
 ``fcrsp_sched_fast.lib``       Timing model at FF, 0.77 V, 0 C
 ``fcrsp_sched_typical.lib``    Timing model at TT, 0.70 V, 25 C
@@ -265,8 +266,14 @@ b0-signoff`` write them). Without such a run the target stops, and a run with
   ``scan_en`` at 1 on its loads other than the clock gates and make the paths
   from the port false. The header of each report says so.
 * The SDC files source ``sdc.tcl`` of the sign-off command for the mean clock
-  arrival, so they are read where that command is installed. The chip times
-  the block through the Liberty models, not through the block's SDC.
+  arrival, so they are read where that command is installed. Each resolved
+  copy (``fcrsp_sched_func_resolved.sdc``, ``fcrsp_sched_shift_resolved.sdc``)
+  is the same file with that ``source`` line and the two ``at_mean_arrival``
+  calls replaced by the register clock pin that the call chose in the
+  typical session of the timing reports (the register nearest the mean
+  arrival at TT; in ``shift`` over the gated registers too), so it reads in
+  any OpenSTA session without the command. The chip times the block through
+  the Liberty models, not through the block's SDC.
 * The SRAM macros have a typical Liberty view only, which is loaded at every
   corner, so every model and report is an estimate.
 
@@ -305,3 +312,18 @@ the machine:
   the target on the A0 database, not a B0 view. Under the B0 limits that
   database has 737 pins over 100 ps at SS and two hold misses at FF (worst
   -4.8 ps), which is the work left to the B0 ECO.
+
+``make views FLOW_VARIANT=r11n VIEWS_OUT=build/views/r11n_trial
+VIEWS_VERDICT=build/signoff_r11n/report.json VIEWS_THREADS=4`` (flow of
+4cdd0f5 with the resolved SDCs, beside a global route) wrote all 31 files in
+12 min 20 s, on r11's route finished without the routed repair, beside the
+verdict of the diagnostic sign-off run on that database (``FAIL``). Its
+timing summary gives that run's figures: ``func`` setup +29.8 / +250.0 /
++306.4 ps and hold +6.5 / +3.1 / -1.4 ps at SS / TT / FF. The resolved
+``func`` SDC, read alone at TT in a new OpenSTA session without the
+sign-off command, gave the same setup (+250.0 ps) and hold (+3.1 ps) as the
+report session. The resolved ``shift`` SDC read so gave hold +10.8 ps
+against the report's +3.1 ps, since plain OpenSTA with ``scan_en`` held at 1
+on its port leaves the gated registers untimed (see above). Given a
+resolved SDC as its input, the timing session stops
+(``sources no single sdc.tcl``).

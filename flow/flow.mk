@@ -214,7 +214,7 @@ VIEWS_FINAL = $(filter $(abspath $(VIEWS_RESULTS))/6_final.odb,$(abspath $(VIEWS
 VIEWS_SPEF ?= $(if $(VIEWS_FINAL),$(abspath $(VIEWS_RESULTS))/6_final.spef)
 VIEWS_MODES = func shift
 VIEWS_CORNERS = slow fast typical
-VIEWS_TIMING = $(if $(VIEWS_SPEF),timing/summary.txt \
+VIEWS_TIMING = $(if $(VIEWS_SPEF),timing/summary.txt fcrsp_sched_func_resolved.sdc fcrsp_sched_shift_resolved.sdc \
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(foreach check,setup hold transition,timing/$(mode)_$(corner)_$(check).rpt))))
 VIEWS_FILES = signoff_verdict.txt fcrsp_sched_func.sdc fcrsp_sched_shift.sdc fcrsp_sched.lef \
 	fcrsp_sched_slow.lib fcrsp_sched_fast.lib fcrsp_sched_typical.lib \

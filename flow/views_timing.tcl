@@ -7,6 +7,7 @@ set spef $::env(VIEWS_SPEF)
 set constraints $::env(VIEWS_SDC)
 set output $::env(VIEWS_OUT)/timing
 set work $::env(VIEWS_OUT)/work
+set resolved $::env(VIEWS_OUT)/fcrsp_sched_${mode}_resolved.sdc
 source $::env(FLOW_VARS)
 
 source [file join [file dirname [info script]] views_load.tcl]
@@ -61,6 +62,47 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $session_constraints
 set_propagated_clock [all_clocks]
+
+# RESOLVED SDC
+# The mode's SDC with its port budgets resolved, for a chip that reads the
+# block's constraints where the sign-off command's sdc.tcl is not installed.
+# The SDC references each port budget to the register nearest the mean clock
+# arrival (at_mean_arrival), which needs the built tree and that file. The copy
+# names the register clock pin chosen here instead, and leaves the rest of the
+# file as it is. The typical session writes it, so the pin is the one nearest
+# the mean at TT; in shift the gated registers count too, as above.
+proc resolved_sdc {source target} {
+  set file [open $source]
+  set text [read $file]
+  close $file
+  set note "# Port budgets resolved by flow/views_timing.tcl at TT on this layout."
+  if {[regsub -line {^source \S*/sdc\.tcl$} $text $note text] != 1} {
+    error "$source sources no single sdc.tcl"
+  }
+  foreach {variable clock} {core_clock clk apb_clock pclk} {
+    set words [at_mean_arrival $clock]
+    if {[llength $words] != 4} {
+      error "at_mean_arrival $clock gave no reference pin: $words"
+    }
+    set pin [sta::get_full_name [lindex $words 3]]
+    set line "set $variable \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+    set line [string map {\\ \\\\ & \\&} $line]
+    if {[regsub -line "^set $variable \\\[at_mean_arrival $clock\\\]\$" $text $line text] != 1} {
+      error "$source sets $variable from at_mean_arrival $clock not once"
+    }
+  }
+  if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::} $text]} {
+    error "$source still calls the sign-off command's procedures"
+  }
+  set file [open $target w]
+  puts -nonewline $file $text
+  close $file
+  puts "VIEWS resolved SDC $target"
+}
+
+if {$corner eq "typical"} {
+  resolved_sdc $constraints $resolved
+}
 
 proc picoseconds {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]

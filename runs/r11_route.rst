@@ -247,3 +247,43 @@ Every signal net had a guide. Its first pass ended with no ``DRT-1231``
 markers in 17 min 21 s (the detailed-route stage's first pass: 64,512 in
 15 min 55 s), beside a CI dry run. It was stopped in its second pass when
 the work was landed, so r11 has no final database with the routed repair.
+
+B0 trial on r11n
+----------------
+
+``make b0-repair A0_VARIANT=r11n B0_VARIANT=b0t`` (flow of 4cdd0f5, beside
+r12's global route) ran the B0 repair on the final database of r11n, r11's
+route finished without the routed repair, up to B0's incremental global
+route. It is a trial of the B0 script on a routed A0 database, not a B0
+stepping: r11n has 25 registers without a clock, whose paths are not timed
+here, and 15 route markers. Its figures are on the routed extraction, and on
+estimates for the changed nets after the repair (B0 constraints: hold
+uncertainty 10 ps, data transition 100 ps)::
+
+  [INFO FLW-0970] A0 at SS: setup WNS 29.8 ps, hold WNS 0.2 ps, 50 data pins and 0 clock pins over the slew limit, worst 111.9 ps
+  [INFO FLW-0970] A0 at FF: setup WNS 305.9 ps, hold WNS -6.8 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
+  [INFO RSZ-0038] Inserted 97 buffers in 99 nets.
+  [INFO FLW-0974] 2 drivers resized for slew
+  [INFO RSZ-0032] Inserted 26 hold buffers.
+  [INFO FLW-0975] 0 cells resized for hold
+  [INFO FLW-0970] After legalization, estimated at SS: setup WNS 29.8 ps, hold WNS 20.1 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
+  [INFO FLW-0970] After legalization, estimated at FF: setup WNS 305.9 ps, hold WNS 5.0 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
+  [INFO FLW-0976] 127 cells added, resized or moved, 248 nets to route (125 stripped here)
+
+===================== ============ ============
+B0 limits             before       after (est.)
+===================== ============ ============
+setup WNS at SS       +29.8 ps     +29.8 ps
+hold WNS at SS        +0.2 ps      +20.1 ps
+hold WNS at FF        -6.8 ps      +5.0 ps
+data pins over 100 ps 50 at SS     0
+cells touched         n/a          127 (0.1%)
+===================== ============ ============
+
+The 25 hold misses at FF were on scan inputs of the response pool
+(worst ``u_rsp_pool.g_ring[336].entry[3]`` SI, the endpoint that the
+diagnostic sign-off read at -1.4 ps under A0's 5 ps uncertainty); the
+slew misses at SS were on data nets between 100 and 112 ps, which A0 leaves
+to B0. No cell was resized for hold: the script resizes only where the hold
+buffers leave an endpoint under its 5 ps margin, and none was left. The
+target took about 7 minutes.

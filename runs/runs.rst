@@ -62,6 +62,7 @@ r11  detail route n/a     n/a    n/a       n/a       15     n/a      n/a      sa
 r11  sign-off     +29.8   0      -1.4      0         3      n/a      n/a      same, no routed repair (``r11n``), diagnostic, 25 registers unclocked
 r11  repair       n/a     n/a    n/a       n/a       n/a    n/a      n/a      same, 22 hold buffers, DRT-1231 restarts, stopped in its route
 r11  repair       n/a     n/a    n/a       n/a       65,023 n/a      n/a      7dfd8f3, whole die routed after repair, no DRT-1231, stopped in pass 2
+r11  B0 trial     +29.8   n/a    +5.0      n/a       n/a    n/a      +127     4cdd0f5 on r11n, B0 limits, before its route
 r12  clock tree   +5.8    0      +7.7      n/a       n/a    16,474   105,541  ac7ed08 on r9's placement, 0 clock pins on no net; scan shift, xcheck pass
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
@@ -101,6 +102,6 @@ the repair; that start did not end. The second start ended
 scratch script. The r10
 detail route's DRC figure is its second pass's marker count. Its second detail route row is the stage started
 again from the same global route; it did not end within the working time,
-and its DRC figure is the 14th pass's marker count. The r11 clock tree row
+and its DRC figure is the 14th pass's marker count. The r11 B0 trial row is read as r7's (``runs/r11_route.rst``). The r11 clock tree row
 is the fourth tree stage of ``runs/r11_clock_tree.rst`` (hold at FF from
 ``make figures``), on one thread.

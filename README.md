@@ -258,8 +258,11 @@ nets; B0 has no routed database yet. Records: `runs/r8_route.rst`,
   integration notes ask the tester to switch it a cycle early until a
   constraint or the tree covers it.
 * The hand-off SDCs source the sign-off command's port-budget helper
-  (`/opt/signoff/sdc.tcl`), which a chip team without it cannot read; the
-  chip times the block through the Liberty models.
+  (`/opt/signoff/sdc.tcl`), which a chip team without it cannot read. `make
+  views` also writes a resolved copy of each
+  (`fcrsp_sched_MODE_resolved.sdc`) that names the chosen reference register
+  pin instead (run on r11n; see the integration notes). The chip times the
+  block through the Liberty models.
 * The fourth slot of each bank write queue is never filled (admission holds
   at most three entries); two surviving mutants change only that slot.
 * The requirements estimate about 48,000 placed instances. At the least
@@ -307,7 +310,7 @@ model` also needs rumur (Debian package `rumur`).
 | `make b0-guides`, `b0-guides-fails` | Every signal net of the A0 database has a global-route guide (needed by B0's whole-die route), and its failure case |
 | `make figures FIGURES_STAGE=cts` or `final` | Slack, clock, hold-cell and B0 figures of a stage at each corner |
 | `make checks`, `make checks-fail-cases` | The project's own checks on the final database, and their failure cases |
-| `make views`, `make b0-views` | Hand-off views of A0 (`build/views/a0`) or B0 (`build/views/b0`) from the final database: GDS, LEF, netlist, SPEF, both SDCs, a Liberty model per corner, setup, hold and transition reports per mode and corner, and the verdict of the configuration's last whole `signoff` run on that database (the target fails without one) |
+| `make views`, `make b0-views` | Hand-off views of A0 (`build/views/a0`) or B0 (`build/views/b0`) from the final database: GDS, LEF, netlist, SPEF, both SDCs and their resolved copies, a Liberty model per corner, setup, hold and transition reports per mode and corner, and the verdict of the configuration's last whole `signoff` run on that database (the target fails without one) |
 | `make signoff` | Everything from a clean checkout: A0 to GDS, `signoff` and the project's own checks, then B0 and the same on it |
 
 Outputs go to `build/`.
