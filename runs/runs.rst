@@ -64,6 +64,10 @@ r11  repair       n/a     n/a    n/a       n/a       n/a    n/a      n/a      sa
 r11  repair       n/a     n/a    n/a       n/a       65,023 n/a      n/a      7dfd8f3, whole die routed after repair, no DRT-1231, stopped in pass 2
 r11  B0 trial     +29.8   n/a    +5.0      n/a       n/a    n/a      +127     4cdd0f5 on r11n, B0 limits, before its route
 r12  clock tree   +5.8    0      +7.7      n/a       n/a    16,474   105,541  ac7ed08 on r9's placement, 0 clock pins on no net; scan shift, xcheck pass
+r12  global route +15.0   0      +8.5      left      n/a    n/a      n/a      4cdd0f5, 8 threads, 1 h 46 min, 220 hold buffers
+r12  last repair  +4.4    0      +9.1      0         n/a    n/a      n/a      same, 0 clock pins over 65 ps at SS
+r12  detail route +16.7   0      -1.4      0         0      n/a      n/a      same, 14 threads, ended by itself after 12 passes, 52 min
+r12  repair       +26.6   0      +8.7      n/a       0      17,464   112,571  same, 11 hold buffers, whole die routed in 9 passes, 1 h 6 min
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -102,6 +106,9 @@ the repair; that start did not end. The second start ended
 scratch script. The r10
 detail route's DRC figure is its second pass's marker count. Its second detail route row is the stage started
 again from the same global route; it did not end within the working time,
-and its DRC figure is the 14th pass's marker count. The r11 B0 trial row is read as r7's (``runs/r11_route.rst``). The r11 clock tree row
+and its DRC figure is the 14th pass's marker count. The r12 detail route row is the routed repair stage's own extraction
+before its repair, and its repair row the stage's figure after its route
+(flow SDC); the repair row's area and cells are from ``make figures``
+(``runs/r12_route.rst``). The r11 B0 trial row is read as r7's (``runs/r11_route.rst``). The r11 clock tree row
 is the fourth tree stage of ``runs/r11_clock_tree.rst`` (hold at FF from
 ``make figures``), on one thread.
