@@ -132,3 +132,40 @@ only a tenth of those nets read more than 1.0 to 1.06 times it when routed.
 This is why setup read better after routing (+4.4 ps on the estimate,
 +16.7 ps extracted). The 20% is kept: it errs on the side that closes
 setup, and the routed repair had no setup path to mend.
+
+Sign-off
+--------
+
+``signoff run signoff/fcrsp_sched.toml -D variant=r12 -j 4 --out
+build/signoff --record`` (signoff 1.6d). A first run (from the chain, at
+4cdd0f5) failed only ``slack``, on the two pending rows (``nothing fails
+under the pending row ...: remove the row``, for setup in ``func`` at SS and
+hold in ``shift`` at FF); it was stopped, the rows removed (5f7e3a3), and
+the whole run made again, 48 minutes beside other runs::
+
+  SIGNOFF PASS fcrsp_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================= ================= ==================
+Figure                    r8 (recorded)     r12 (recorded)
+========================= ================= ==================
+setup, func, SS / TT / FF -37.6 / +251.9 /  +26.6 / +252.0 /
+                          +310.9 ps         +310.2 ps
+hold, func, SS / TT / FF  +17.7 / +9.9 /    +24.0 / +16.4 /
+                          +5.0 ps           +8.7 ps
+hold, shift, FF           -0.1 ps           +8.7 ps
+setup, shift, SS          n/a               +821.0 ps
+clock pins at TT          59.2 ps           47.5 ps
+worst data transition SS  132.9 ps          113.9 ps
+IR drop, worst rail       2.48%             2.36% (VSS)
+power at TT, workload     81.4 mW           81.4 mW
+========================= ================= ==================
+
+The worst setup path at SS runs from ``u_rsp_pool.appq_free[2]`` to the
+enable of ``clock_gate_split_898``; the worst hold at FF from
+``u_rsp_linker.app_dw3[16]`` to a pool SRAM's write-data input. The IR
+drop peaks at ``g_bank[0]``'s macro on VSS. Every figure rests on the
+typical-only SRAM views: estimates. ``make checks FLOW_VARIANT=r12`` on the
+same database: scan shift PASS through 16 chains, xcheck PASS, targets 5
+pass, 0 miss (SLVT 5.41%, hold cells 1.21% of cell area, 93 projected B0
+touches, 0 pins off their edge, 112,615 instances, 0.94 of the estimate);
+its failure cases pass.

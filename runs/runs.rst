@@ -68,6 +68,8 @@ r12  global route +15.0   0      +8.5      left      n/a    n/a      n/a      4c
 r12  last repair  +4.4    0      +9.1      0         n/a    n/a      n/a      same, 0 clock pins over 65 ps at SS
 r12  detail route +16.7   0      -1.4      0         0      n/a      n/a      same, 14 threads, ended by itself after 12 passes, 52 min
 r12  repair       +26.6   0      +8.7      n/a       0      17,464   112,571  same, 11 hold buffers, whole die routed in 9 passes, 1 h 6 min
+r12  sign-off     +26.6   0      +8.7      0         0      17,466   n/a      same, recorded at 5f7e3a3: ``SIGNOFF PASS``, 28 passed
+r12  B0 repair    +26.6   n/a    +5.1      n/a       n/a    n/a      +139     same, ``make b0 A0_VARIANT=r12``, stopped in its route
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
