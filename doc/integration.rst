@@ -313,6 +313,14 @@ the machine:
   database has 737 pins over 100 ps at SS and two hold misses at FF (worst
   -4.8 ps), which is the work left to the B0 ECO.
 
+``make views FLOW_VARIANT=r12`` (flow of ee7d511) wrote the A0 views, all 31
+files, into ``build/views/a0`` in 13 min 40 s at 8 threads, beside the
+verdict of the recorded whole sign-off run on that database (``PASS``).
+Its timing summary gives that run's figures: ``func`` setup +26.6 / +252.0 /
++310.2 ps and hold +24.0 / +16.4 / +8.7 ps at SS / TT / FF, ``shift`` setup
++821.0 / +915.8 / +968.4 ps with the same hold, and no pin over its
+transition limit.
+
 ``make views FLOW_VARIANT=r11n VIEWS_OUT=build/views/r11n_trial
 VIEWS_VERDICT=build/signoff_r11n/report.json VIEWS_THREADS=4`` (flow of
 4cdd0f5 with the resolved SDCs, beside a global route) wrote all 31 files in

@@ -105,8 +105,10 @@ changed nets. Records: `runs/r12_route.rst`, `runs/runs.rst`.
   on r12 was stopped when the work was landed. Next: `make b0
   A0_VARIANT=r12`, `make b0-signoff A0_VARIANT=r12`, `make b0-views`, then
   `make views FLOW_VARIANT=r12` beside A0's verdict, and release 1.0.
-* A0's views have not been written from r12 (`make views` ran on r11n as a
-  trial, 31 files; see the integration notes).
+* A0's views: `make views FLOW_VARIANT=r12` wrote all 31 files into
+  `build/views/a0` beside the PASS verdict (13 min 40 s at 8 threads); its
+  timing summary gives the sign-off run's setup and hold figures at every
+  corner in both modes. B0's views wait for B0's route.
 * `make signoff` from a clean checkout has never run in one piece. Its
   stages on r12 took: global route 1 h 46 min (8 threads), detailed route
   1 h 4 min and routed repair 1 h 6 min (14 threads), finish about 8
