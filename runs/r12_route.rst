@@ -5,7 +5,8 @@ Run r12 is r9's placed database (RTL 216772a, flow of bf11ff3) with the
 tree stage of ac7ed08, which connects a clock pin that the tree builder
 left on no net to the nearest clock net of its port clock
 (``runs/runs.rst``, r12 clock tree row). Every later stage ran with the
-flow of 4cdd0f5. Every figure is the flow's own unless it says otherwise
+flow of 4cdd0f5 (the routed repair and finish started at 574c33c, whose
+change is in the hand-off views only). Every figure is the flow's own unless it says otherwise
 (flow SDC, setup at SS, hold at FF, global-route estimates with the layer
 capacitances 20% over the platform's values) and rests on the typical-only
 SRAM views: estimates.
@@ -137,8 +138,7 @@ Sign-off
 --------
 
 ``signoff run signoff/fcrsp_sched.toml -D variant=r12 -j 4 --out
-build/signoff --record`` (signoff 1.6d). A first run (from the chain, at
-4cdd0f5) failed only ``slack``, on the two pending rows (``nothing fails
+build/signoff --record`` (signoff 1.6d). A first run (at 574c33c) failed only ``slack``, on the two pending rows (``nothing fails
 under the pending row ...: remove the row``, for setup in ``func`` at SS and
 hold in ``shift`` at FF); it was stopped, the rows removed (5f7e3a3), and
 the whole run made again, 48 minutes beside other runs::

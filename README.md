@@ -83,7 +83,7 @@ changed nets. Records: `runs/r12_route.rst`, `runs/runs.rst`.
 | Static IR drop | at most 3% per rail | 2.36% on VSS (16.5 mV at `g_bank[0]`'s macro), 2.06% on VDD | not run | r12 sign-off |
 | Power | reported | 81.4 mW in the bench workload at TT (macros 64.1 mW) | not run | r12 sign-off |
 | SLVT share | at most 35% of instances | 5.41% | not measured | r12 `make checks` (`targets`) |
-| Utilization | 53% at the start | 52% at the floorplan, 60.8% routed | frozen outline | r12 `targets` |
+| Utilization | 53% at the start | 52% at the floorplan (r8's record), 60.8% routed | frozen outline | r8; r12 `targets` |
 | Outline | about 4.5:1, die 48,000 to 49,900 um2 | die 461.16 by 105.84 um (48,809 um2), core 4.50:1 | frozen | r12 sign-off |
 | Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge | frozen | r12 `targets` |
 | Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | guides on M1 to M7 only | r12 sign-off |
@@ -103,8 +103,8 @@ changed nets. Records: `runs/r12_route.rst`, `runs/runs.rst`.
 
 * B0 has no routed database, `signoff` run or views: its whole-die route
   on r12 was stopped when the work was landed. Next: `make b0
-  A0_VARIANT=r12`, `make b0-signoff A0_VARIANT=r12`, `make b0-views`, then
-  `make views FLOW_VARIANT=r12` beside A0's verdict, and release 1.0.
+  A0_VARIANT=r12`, `make b0-signoff A0_VARIANT=r12`, `make b0-views`, and
+  release 1.0.
 * A0's views: `make views FLOW_VARIANT=r12` wrote all 31 files into
   `build/views/a0` beside the PASS verdict (13 min 40 s at 8 threads); its
   timing summary gives the sign-off run's setup and hold figures at every
