@@ -7,6 +7,8 @@ TOP := fcrsp_sched
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BUILD := build
 JOBS ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 -include flow/flow.mk
 -include model/model.mk
@@ -28,7 +30,7 @@ function:
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks checks-fail-cases || status=1; \
 	$(MAKE) --no-print-directory b0 && $(MAKE) --no-print-directory b0-signoff || status=1; \
 	exit $$status

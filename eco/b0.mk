@@ -140,7 +140,7 @@ b0-targets: b0-constraints
 # A0 build.
 b0-signoff: b0-constraints
 	status=0; \
-	signoff run signoff/fcrsp_sched_b0.toml -D variant=$(B0_VARIANT) -D a0=$(A0_VARIANT) -j $(JOBS) \
+	signoff run signoff/fcrsp_sched_b0.toml -D variant=$(B0_VARIANT) -D a0=$(A0_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(CURDIR)/build/signoff_$(B0_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory b0-checks b0-checks-fail-cases || status=1; \
 	exit $$status
