@@ -14,10 +14,14 @@ B0_LOGS    := $(FLOW_WORK)/logs/asap7/fcrsp_sched/$(B0_VARIANT)
 B0_OBJECTS := $(FLOW_WORK)/objects/asap7/fcrsp_sched/$(B0_VARIANT)
 
 # REPAIR SETTINGS
-# Slew is repaired to 95 ps of the 100 ps limit and hold to 5 ps beyond the
+# Slew is repaired to 85 ps of the 100 ps limit and hold to 5 ps beyond the
 # 10 ps uncertainty, so that the routed nets keep some margin over their
-# global-route estimates. Setup keeps 2 ps.
-B0_SLEW_MARGIN   ?= 5
+# global-route estimates. Setup keeps 2 ps. The whole-die route after the
+# repair moves the slew of pins that the repair left alone: on r12, with a
+# 95 ps target, 11,639 data pins over 80 ps at SS moved by 0.3 ps on average
+# (2.6 ps standard deviation, -14 to +14 ps), and pins at 87 to 91 ps reached
+# 101 to 103 ps.
+B0_SLEW_MARGIN   ?= 15
 B0_HOLD_MARGIN   ?= 5
 B0_SETUP_MARGIN  ?= 2
 B0_ROUTE_THREADS ?= 14

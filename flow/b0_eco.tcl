@@ -375,3 +375,138 @@ write_db $database
 extract_routed $database $::env(RESULTS_DIR)/5_3_b0.spef
 read_routed_parasitics $::env(RESULTS_DIR)/5_3_b0.spef
 b0_figures "B0"
+
+# ROUTED TRANSITION
+# The whole-die route changes the wires that the repair was judged on. On r12
+# it left 24 data pins at SS up to 5 ps over 100 ps: a scan-enable net of 37
+# clock-gate pins went from 78 to 104 ps with the same driver and loads and 8%
+# more wire capacitance, and nets the repair had brought to 87 ps reached
+# 101 ps. The driver of each such pin is swapped to its SLVT twin of the same
+# size, which has the routed cell's footprint and pins, so every wire stays as
+# routed and the extraction still holds; where the driver is SLVT already,
+# the cells that drive its inputs are swapped. The SPEF is read again after
+# each round.
+proc slvt_twin {cell} {
+  set current [get_property $cell ref_name]
+  if {![regsub {_(L|R)$} $current _SL twin]} {
+    return ""
+  }
+  set library_cell [lindex [get_lib_cells -quiet */$twin] 0]
+  if {$library_cell eq "" || [get_property $library_cell dont_use]} {
+    return ""
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set twin_master [[ord::get_db] findMaster $twin]
+  if {$twin_master eq "NULL" || [$twin_master getWidth] != [$master getWidth]
+      || [$twin_master getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $twin
+}
+
+proc swap_to_twin {cell reason} {
+  set current [get_property $cell ref_name]
+  set twin [slvt_twin $cell]
+  if {$twin eq ""} {
+    return 0
+  }
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  lappend ::slvt_swaps [list $cell $current]
+  utl::info FLW 987 "$reason: [get_full_name $cell] swapped from $current to $twin"
+  return 1
+}
+
+# Each cell is tried once a round. A driver that is SLVT already gets a faster
+# input instead: the cells that drive its inputs are swapped.
+proc swap_drivers_to_slvt {} {
+  set clock_pins [clock_net_pins]
+  set swapped 0
+  set seen [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach violation [slew_violations $corner] {
+      set name [lindex $violation 0]
+      if {[dict exists $clock_pins $name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      set net [expr {$pin ne "" ? [get_nets -of_objects $pin] : [get_nets -of_objects [get_ports $name]]}]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set cell_name [get_full_name $cell]
+        if {[dict exists $seen $cell_name] || ![resizable $cell]} {
+          continue
+        }
+        dict set seen $cell_name 1
+        if {[swap_to_twin $cell "$name at $corner"]} {
+          incr swapped
+          continue
+        }
+        set upstream 0
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+          if {[dict exists $clock_pins [get_full_name $input]]} {
+            continue
+          }
+          foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+            set source_cell [get_cells -of_objects $source]
+            set source_name [get_full_name $source_cell]
+            if {[dict exists $seen $source_name] || ![resizable $source_cell]} {
+              continue
+            }
+            dict set seen $source_name 1
+            if {[swap_to_twin $source_cell "$name at $corner, before $cell_name"]} {
+              incr swapped
+              incr upstream
+            }
+          }
+        }
+        if {!$upstream} {
+          utl::warn FLW 989 "$name at $corner: $cell_name and the cells that drive it have no SLVT twin of their size"
+        }
+      }
+    }
+  }
+  return $swapped
+}
+
+# A round that puts setup or hold below zero at any corner is undone.
+set kept 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ::slvt_swaps {}
+  if {[swap_drivers_to_slvt] == 0} {
+    break
+  }
+  read_routed_parasitics $::env(RESULTS_DIR)/5_3_b0.spef
+  b0_figures "After SLVT swaps, round $round,"
+  set below {}
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+      lappend below $corner
+    }
+  }
+  if {$below ne ""} {
+    foreach swap [lreverse $::slvt_swaps] {
+      lassign $swap cell original
+      replace_cell $cell [lindex [get_lib_cells */$original] 0]
+    }
+    read_routed_parasitics $::env(RESULTS_DIR)/5_3_b0.spef
+    utl::warn FLW 988 "The SLVT swaps of round $round put setup or hold below zero at $below and were undone"
+    b0_figures "After undoing round $round,"
+    break
+  }
+  incr kept [llength $::slvt_swaps]
+}
+set left 0
+foreach corner $::env(CORNERS) {
+  set left [expr {$left + [llength [slew_violations $corner]]}]
+}
+if {$left > 0} {
+  utl::warn FLW 991 "$left pins are over the slew limit after the SLVT swaps"
+}
+if {$kept > 0} {
+  write_db $database
+}
