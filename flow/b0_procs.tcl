@@ -1,0 +1,212 @@
+# B0 PROCEDURES
+# Shared by the B0 repair before the whole-die route (b0_eco.tcl) and the
+# threshold swaps on the routed database after it (b0_routed.tcl).
+
+# ROUTED PARASITICS
+# Extraction rewrites the wires' encoding, which the detailed router then
+# reads as broken connections, so it runs in a session of its own. The kit has
+# one extraction corner, so every timing corner reads the same SPEF.
+proc extract_routed {database spef} {
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads 1 -exit \
+    $::env(BLOCK_FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+}
+
+proc read_routed_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Pins over their slew limit at one corner, as {pin limit slew}
+proc slew_violations {corner} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -corner $corner
+  set report [utl::redirectStringEnd]
+  set violations {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)$} $line -> pin limit slew]} {
+      utl::error FLW 971 "unread line in the slew report: $line"
+    }
+    lappend violations [list $pin $limit $slew]
+  }
+  return $violations
+}
+
+proc clock_net_pins {} {
+  set pins [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+      dict set pins [string map {\\ ""} [$iterm getName]] 1
+    }
+  }
+  return $pins
+}
+
+proc b0_figures {label} {
+  set clock_pins [clock_net_pins]
+  foreach {corner name} {slow SS fast FF} {
+    set data {}
+    set clock 0
+    set worst 0.0
+    foreach violation [lsort -real -decreasing -index 2 [slew_violations $corner]] {
+      lassign $violation pin limit slew
+      if {[dict exists $clock_pins $pin]} {
+        incr clock
+      } else {
+        lappend data $violation
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+    utl::info FLW 970 [format "%s at %s: setup WNS %.1f ps, hold WNS %.1f ps, %d data pins and %d clock pins over the slew limit, worst %.1f ps" \
+      $label $name [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] [llength $data] $clock $worst]
+    foreach violation [lrange $data 0 9] {
+      utl::info FLW 979 [format "  data pin %s at %.1f ps" {*}[lreplace $violation 1 1]]
+    }
+  }
+}
+
+# A cell that the repair may resize or swap
+proc resizable {cell} {
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential] && [$master getType] eq "CORE"
+                && ![string match ICG* [$master getName]]}]
+}
+
+# THRESHOLD SWAPS ON THE ROUTED DATABASE
+# The whole-die route changes the wires that the repair was judged on. On r12
+# it left 24 data pins at SS up to 5 ps over 100 ps: a scan-enable net of 37
+# clock-gate pins went from 78 to 104 ps with the same driver and loads and 8%
+# more wire capacitance, and pins that the repair had left at 87 to 91 ps
+# reached 101 to 103 ps. A cell is swapped to its SLVT twin of the same size,
+# which has the routed cell's footprint and pins, so every wire stays as
+# routed and the extraction still holds.
+proc slvt_twin {cell} {
+  set current [get_property $cell ref_name]
+  if {![regsub {_(L|R)$} $current _SL twin]} {
+    return ""
+  }
+  set library_cell [lindex [get_lib_cells -quiet */$twin] 0]
+  if {$library_cell eq "" || [get_property $library_cell dont_use]} {
+    return ""
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set twin_master [[ord::get_db] findMaster $twin]
+  if {$twin_master eq "NULL" || [$twin_master getWidth] != [$master getWidth]
+      || [$twin_master getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $twin
+}
+
+proc swap_to_twin {cell reason} {
+  set current [get_property $cell ref_name]
+  set twin [slvt_twin $cell]
+  if {$twin eq ""} {
+    return 0
+  }
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  lappend ::slvt_swaps [list $cell $current]
+  utl::info FLW 987 "$reason: [get_full_name $cell] swapped from $current to $twin"
+  return 1
+}
+
+# The driver of each pin over its slew limit is swapped. Each cell is tried
+# once a round. A driver that is SLVT already gets a faster input instead:
+# the cells that drive its inputs are swapped.
+proc swap_drivers_to_slvt {} {
+  set clock_pins [clock_net_pins]
+  set swapped 0
+  set seen [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach violation [slew_violations $corner] {
+      set name [lindex $violation 0]
+      if {[dict exists $clock_pins $name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      set net [expr {$pin ne "" ? [get_nets -of_objects $pin] : [get_nets -of_objects [get_ports $name]]}]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set cell_name [get_full_name $cell]
+        if {[dict exists $seen $cell_name] || ![resizable $cell]} {
+          continue
+        }
+        dict set seen $cell_name 1
+        if {[swap_to_twin $cell "$name at $corner"]} {
+          incr swapped
+          continue
+        }
+        set upstream 0
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+          if {[dict exists $clock_pins [get_full_name $input]]} {
+            continue
+          }
+          foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+            set source_cell [get_cells -of_objects $source]
+            set source_name [get_full_name $source_cell]
+            if {[dict exists $seen $source_name] || ![resizable $source_cell]} {
+              continue
+            }
+            dict set seen $source_name 1
+            if {[swap_to_twin $source_cell "$name at $corner, before $cell_name"]} {
+              incr swapped
+              incr upstream
+            }
+          }
+        }
+        if {!$upstream} {
+          utl::warn FLW 989 "$name at $corner: $cell_name and the cells that drive it have no SLVT twin of their size"
+        }
+      }
+    }
+  }
+  return $swapped
+}
+
+# The cells of the worst path to each endpoint under the setup margin are
+# swapped, but none with a pin of less than hold_guard of hold slack, so that
+# a faster cell cannot take a hold path below zero. The cells are named from
+# the paths before any swap, since a swap invalidates the timer's paths, and
+# a path found again by its endpoint alone can be another path group's.
+proc swap_setup_paths {setup_margin hold_guard} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      lappend cells [list [get_full_name $cell] $endpoint]
+    }
+  }
+  set swapped 0
+  set seen [dict create]
+  foreach entry $cells {
+    lassign $entry cell_name endpoint
+    set cell [get_cells $cell_name]
+    if {[dict exists $seen $cell_name] || ![resizable $cell]} {
+      continue
+    }
+    dict set seen $cell_name 1
+    set guarded 0
+    foreach cell_pin [get_pins -of_objects $cell] {
+      set slack [get_property $cell_pin slack_min]
+      if {$slack ne "" && $slack < $hold_guard} {
+        set guarded 1
+      }
+    }
+    if {!$guarded && [swap_to_twin $cell "setup at $endpoint"]} {
+      incr swapped
+    }
+  }
+  return $swapped
+}
