@@ -275,6 +275,19 @@ Flow settings
   an hour. Run r9 is the first with it.
 * Detailed routing runs on 14 threads, because it takes most of the flow's
   time and runs alone.
+* B0 (``eco/b0.mk``): the A0 final database without fill, timed on its
+  routed extraction with the B0 constraints; data slew repaired to 85 ps of
+  the 100 ps limit (``B0_SLEW_MARGIN`` 15: the whole-die route moved
+  unrepaired pins by up to 14 ps on r12), setup back to 2 ps, hold with
+  delay cells to 5 ps beyond the 10 ps uncertainty, then resizing where a
+  delay cell would cost setup; only new and resized cells legalized; every
+  signal net routed again on its guides (``flow/b0_eco.tcl``). After the
+  fill stage, ``flow/b0_routed.tcl`` swaps cells to their SLVT twin of the
+  same footprint on the routed database, so no wire changes: the cells of
+  paths under 5 ps of setup slack (leaving alone cells with a pin under
+  10 ps of hold slack) and the drivers of pins still over the slew limit;
+  a round that makes setup or hold worse and below zero is undone
+  (``runs/b0_r12.rst``).
 
 Checks
 ------

@@ -207,6 +207,16 @@ change. Because the outline, pins and macros stay where they are, the chip's
 floorplan and routing at the block do not change either. The chip times B0
 with B0's own models and parasitics.
 
+On r12 (``runs/b0_r12.rst``) B0 added 1,140 cells (1,122 slew buffers and
+18 hold delay cells) and resized 78 (51 of them swapped to their SLVT twin
+on the routed database), 1.08% of A0's instances, and routed every signal
+net again, so its wires and parasitics differ from A0's everywhere, while
+its pins, outline, macros and clock tree are A0's. Under B0's limits its
+functional-mode figures on its own extraction are setup +5.5 ps at SS and
+hold +18.4 ps at SS and +2.8 ps at FF, with no data pin over 100 ps
+(estimates, typical-only SRAM views). A chip that holds B0 to A0's looser
+limits has more margin than these figures. B0's views are not written yet.
+
 Hand-off views
 --------------
 

@@ -70,6 +70,10 @@ r12  detail route +16.7   0      -1.4      0         0      n/a      n/a      sa
 r12  repair       +26.6   0      +8.7      n/a       0      17,464   112,571  same, 11 hold buffers, whole die routed in 9 passes, 1 h 6 min
 r12  sign-off     +26.6   0      +8.7      0         0      17,466   n/a      same, recorded at 5f7e3a3: ``SIGNOFF PASS``, 28 passed
 r12  B0 repair    +26.6   n/a    +5.1      n/a       n/a    n/a      +139     same, ``make b0 A0_VARIANT=r12``, stopped in its route
+r12  B0           +18.7   0      +3.4      n/a       0      17,484   +139     53fe4cc, 95 ps target, whole die routed in 11 passes; sign-off FAIL on slew (24 pins at SS)
+r12  B0           -26.3   n/a    +2.8      n/a       0      n/a      +1,170   f638bc9, 85 ps target, 10 passes; 3 pins at SS over 100 ps
+r12  B0 swaps     +5.5    n/a    +2.8      n/a       0      n/a      +51      3258e46, SLVT swaps on the routed database, 0 pins over
+r12  B0 sign-off  +5.5    0      +2.8      0         0      17,609   113,755  3258e46, recorded: ``SIGNOFF PASS fcrsp_sched_b0``, 29 passed; 1,218 touched (1.08%)
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -111,6 +115,6 @@ again from the same global route; it did not end within the working time,
 and its DRC figure is the 14th pass's marker count. The r12 detail route row is the routed repair stage's own extraction
 before its repair, and its repair row the stage's figure after its route
 (flow SDC); the repair row's area and cells are from ``make figures``
-(``runs/r12_route.rst``). The r11 B0 trial row is read as r7's (``runs/r11_route.rst``). The r11 clock tree row
+(``runs/r12_route.rst``). The r11 B0 trial row is read as r7's (``runs/r11_route.rst``). The r12 B0 rows are the B0 script's figures on B0's own extraction (B0 constraints: setup at SS, hold at FF); their cell figure is the cells added, resized or moved by the repair, or swapped by the swaps stage; the first row's area is ``signoff``'s (``runs/b0_r12.rst``). The r11 clock tree row
 is the fourth tree stage of ``runs/r11_clock_tree.rst`` (hold at FF from
 ``make figures``), on one thread.

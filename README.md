@@ -20,7 +20,8 @@ their row along the north edge with the channels between them, and the
 standard cells coloured by unit. Gates that synthesis renamed take the unit
 of most of their neighbours.
 
-**Status: A0 is signed off; B0 is not.** The whole `signoff` run on r12's
+**Status: A0 is signed off; B0 passes every check of its configuration
+and is signed off (`SIGNOFF PASS fcrsp_sched_b0`, recorded).** The whole `signoff` run on r12's
 final database (signoff 1.6d, run at 5f7e3a3, recorded in
 `runs/signoff.csv`) gave `SIGNOFF PASS fcrsp_sched: 28 passed` (not
 applicable: frozen, antenna, rebuilt, levels, faults, record), with
@@ -29,21 +30,28 @@ variant r12: placement from the flow of bf11ff3 (the later placement
 changes gave a byte-identical placed database), the tree stage of ac7ed08
 (byte-identical to that of 4cdd0f5), global route, detailed route and the
 routed repair stage with the flow of 4cdd0f5. A `make signoff` from a clean
-checkout has not been run in one piece; it takes longer than a working
-session. The project's own checks pass on it (`make checks`: scan shift
-through 16 chains, four-state reset check, targets 5 pass). Every timing,
-power and IR figure rests on the typical-only SRAM views and is an
-estimate. Records: `runs/r12_route.rst` (global route to routed repair),
-`runs/r11_route.rst` and earlier records for the causes fixed on the way.
+checkout has not run in one piece: a run of 53fe4cc in a clean clone
+reproduced the placed and tree-stage databases byte for byte and finished
+its global and detailed routes, and was stopped in its routed repair when
+the work was landed (see Open items). The project's own checks pass on A0
+(`make checks`: scan shift through 16 chains, four-state reset check,
+targets 5 pass). Every timing, power and IR figure rests on the
+typical-only SRAM views and is an estimate. Records: `runs/r12_route.rst`
+(global route to routed repair), `runs/r11_route.rst` and earlier records
+for the causes fixed on the way.
 
-B0 (`make b0 A0_VARIANT=r12`) ran on r12's final database through its
-repair: 124 slew buffers, 2 drivers resized and 13 hold buffers, 139 cells
-touched; under B0's limits hold at FF +3.7 -> +5.1 ps, data pins over
-100 ps 84 at SS and 12 at FF -> 0, setup at SS +26.6 ps (estimates for the
-changed nets, log of the stage). It was
-stopped in its whole-die route when the work was landed, so B0 has no
-routed database, sign-off run or views yet. A trial of the B0 repair on
-r11n is in `runs/r11_route.rst`.
+B0 ran on r12's final database (`make b0 A0_VARIANT=r12`, record
+`runs/b0_r12.rst`): slew repaired to 85 ps with 1,122 buffers, 18 hold
+delay cells, every signal net routed again on its guides (10 passes to 0
+markers), then 51 cells swapped to their SLVT twin of the same footprint
+on the routed database (`make b0-swaps`), which took setup at SS from
+-26.3 to +5.5 ps and the last 3 data pins over 100 ps to 0 without
+changing a wire. The whole `signoff` run with `signoff/fcrsp_sched_b0.toml` on that database (run at 3258e46, recorded in `runs/signoff.csv`) gave `SIGNOFF PASS fcrsp_sched_b0: 29 passed` (not applicable: antenna, rebuilt, levels, faults, record). `scripts/touched.tcl` counts 1,218 of
+112,631 A0 instances touched (1.08%: 1,140 added, 78 resized, none moved
+or removed); hold cells are 1.21% of cell area; SLVT 5.47%. A first run
+with a 95 ps slew target failed only on data slew after its whole-die
+route (24 pins at SS up to 105.0 ps), which is why the target and the
+swaps stage came in.
 
 **RTL freeze** was declared at the RTL of 12490ea. Two changes followed. The first, with
 its reason from the r6 sign-off setup report at SS: the scheduler's head
@@ -66,58 +74,68 @@ across levels is needed.
 A0 figures are from the recorded whole `signoff` run on r12 (run at
 5f7e3a3, `SIGNOFF PASS`) unless the cell names another source; the figures
 of `make checks FLOW_VARIANT=r12` and `make figures FLOW_VARIANT=r12` are
-from the same database. B0 figures are from `make b0 A0_VARIANT=r12` after
-its repair and before its route (stopped there), on estimates for the
-changed nets. Records: `runs/r12_route.rst`, `runs/runs.rst`.
+from the same database. B0 figures are from the recorded whole `signoff`
+run of `signoff/fcrsp_sched_b0.toml` on B0's final database from r12 (run
+at 3258e46, `SIGNOFF PASS`), with B0's constraints, and from `make b0-checks
+A0_VARIANT=r12` on that database. Records: `runs/r12_route.rst`,
+`runs/b0_r12.rst`, `runs/runs.rst`.
 
 | Target | Limit | A0 (r12) | B0 | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: +26.6 ps at SS (`u_rsp_pool.appq_free[2]` to `clock_gate_split_898/ENA`), +252.0 ps TT, +310.2 ps FF | +26.6 ps (estimate) | r12 sign-off; B0 repair on r12 |
-| Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func` and `shift`: +24.0 ps SS, +16.4 ps TT, +8.7 ps FF | +19.0 ps SS, +5.1 ps FF (estimate) | r12 sign-off; B0 repair on r12 |
-| Scan shift timing | 100 MHz, 40% port budgets | setup +821.0 / +915.8 / +968.4 ps at SS / TT / FF; hold as above | held in the hold figures above | r12 sign-off |
-| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | no pin over; worst data pin 113.9 ps at SS (a pool SRAM address input) | 0 data pins over 100 ps (84 at SS before) | r12 sign-off; B0 repair on r12 |
-| Clock pins at TT | 60 ps | 47.5 ps worst of 21,625 pins | frozen | r12 sign-off |
-| Port skew | port budgets | 26.8 ps at SS on `clk` (limit 56.8 ps) | frozen | r12 sign-off |
-| Port buffers | a buffer at every switching port | every port has one | frozen | r12 sign-off |
-| DRC, LVS | clean | 0 violations; LVS passes (metal traced to cell pins, no device deck for ASAP7) | not run | r12 sign-off |
-| Static IR drop | at most 3% per rail | 2.36% on VSS (16.5 mV at `g_bank[0]`'s macro), 2.06% on VDD | not run | r12 sign-off |
-| Power | reported | 81.4 mW in the bench workload at TT (macros 64.1 mW) | not run | r12 sign-off |
-| SLVT share | at most 35% of instances | 5.41% | not measured | r12 `make checks` (`targets`) |
-| Utilization | 53% at the start | 52% at the floorplan (r8's record), 60.8% routed | frozen outline | r8; r12 `targets` |
+| Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: +26.6 ps at SS (`u_rsp_pool.appq_free[2]` to `clock_gate_split_898/ENA`), +252.0 ps TT, +310.2 ps FF | `func`: +5.5 ps at SS, +251.0 ps TT, +309.1 ps FF | r12 sign-off; B0 sign-off |
+| Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func` and `shift`: +24.0 ps SS, +16.4 ps TT, +8.7 ps FF | `func` and `shift` with 10 ps uncertainty: +18.4 ps SS, +11.2 ps TT, +2.8 ps FF | r12 sign-off; B0 sign-off |
+| Scan shift timing | 100 MHz, 40% port budgets | setup +821.0 / +915.8 / +968.4 ps at SS / TT / FF; hold as above | setup +822.1 / +916.4 / +969.2 ps; hold as above | r12 sign-off; B0 sign-off |
+| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | no pin over; worst data pin 113.9 ps at SS (a pool SRAM address input) | no pin over 100 ps | r12 sign-off; B0 sign-off |
+| Clock pins at TT | 60 ps | 47.5 ps worst of 21,625 pins | 48.5 ps worst (tree frozen, wires routed again) | r12 sign-off; B0 sign-off |
+| Port skew | port budgets | 26.8 ps at SS on `clk` (limit 56.8 ps) | 27.2 ps at SS on `clk` | r12 sign-off; B0 sign-off |
+| Port buffers | a buffer at every switching port | every port has one | every port has one | r12 sign-off; B0 sign-off |
+| DRC, LVS | clean | 0 violations; LVS passes (metal traced to cell pins, no device deck for ASAP7) | 0 violations; LVS passes | r12 sign-off; B0 sign-off |
+| Static IR drop | at most 3% per rail | 2.36% on VSS (16.5 mV at `g_bank[0]`'s macro), 2.06% on VDD | 2.36% | r12 sign-off; B0 sign-off |
+| Power | reported | 81.4 mW in the bench workload at TT (macros 64.1 mW) | 81.5 mW at TT | r12 sign-off; B0 sign-off |
+| SLVT share | at most 35% of instances | 5.41% | 5.47% | r12 `make checks` (`targets`); B0 `b0-checks` |
+| Utilization | 53% at the start | 52% at the floorplan (r8's record), 60.8% routed | frozen outline, 61.1% routed | r8; r12 `targets`; B0 `b0-checks` |
 | Outline | about 4.5:1, die 48,000 to 49,900 um2 | die 461.16 by 105.84 um (48,809 um2), core 4.50:1 | frozen | r12 sign-off |
 | Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge | frozen | r12 `targets` |
-| Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | guides on M1 to M7 only | r12 sign-off |
-| Hold-cell share | at most 10% of cell area after B0 | 1.21% | not measured | r12 `targets` |
-| B0 disturbance | at most 3% of instances | 93 projected touches, 0.08% | 139 cells touched in the repair, 0.12% | r12 `targets`; B0 repair on r12 |
+| Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | no signal wire on M8 or M9 (`routing` passes) | r12 sign-off; B0 sign-off |
+| Hold-cell share | at most 10% of cell area after B0 | 1.21% | 1.21% | r12 `targets`; B0 `b0-checks` |
+| B0 disturbance | at most 3% of instances | 93 projected touches, 0.08% | 1,218 of 112,631 A0 instances touched, 1.08% (1,140 added, 78 resized, 0 moved by `scripts/touched.tcl`; `signoff` counts 12 moved) | r12 `targets`; B0 `b0-checks`, B0 sign-off |
 | Zero FCP_RSP rate | 5 cycles a frame | 5 | same RTL | bench `workload` |
 | ERSP rate | 7 cycles a frame | 7 | same RTL | bench `workload` |
 | Idle latency | at most 12 cycles | 10 | same RTL | bench `workload` |
-| Placed instances | about 48,000 in the requirements; 120,000 at `LOGINS` = 48 as specified (within a quarter) | 112,615 without taps and fill, 0.94 times the corrected estimate | 139 cells more | r12 `targets`; B0 repair on r12 |
+| Placed instances | about 48,000 in the requirements; 120,000 at `LOGINS` = 48 as specified (within a quarter) | 112,615 without taps and fill, 0.94 times the corrected estimate | 113,755 without taps and fill (1,140 more), 0.95 times the corrected estimate | r12 `targets`; B0 `b0-checks` |
 | Synthesized cells | at most 184,000 | 95,146 | same netlist | r12 sign-off (`size`) |
-| Function | bench, coverage, mutants | 16 of 16 bench items, coverage and mutants pass | same RTL | r12 sign-off |
-| Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist | not run | r12 sign-off |
-| Project checks | scan shift, reset check, targets | shift through 16 chains PASS, reset check PASS (9 control outputs; 4 data outputs not exercised), targets 5 pass | not run | r12 `make checks` |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed | not run | r12 sign-off at 5f7e3a3 |
+| Function | bench, coverage, mutants | 16 of 16 bench items, coverage and mutants pass | bench, coverage and mutants pass | r12 sign-off; B0 sign-off |
+| Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist | all pass, `equiv` against A0's synthesized netlist, `frozen` against A0's final database | r12 sign-off; B0 sign-off |
+| Project checks | scan shift, reset check, targets | shift through 16 chains PASS, reset check PASS (9 control outputs; 4 data outputs not exercised), targets 5 pass | `touched` PASS, targets 5 pass, their failure cases pass | r12 `make checks`; B0 `b0-checks` |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed | `SIGNOFF PASS`, 29 passed | r12 sign-off at 5f7e3a3; B0 sign-off at 3258e46 |
 
 ## Open items
 
-* B0 has no routed database, `signoff` run or views: its whole-die route
-  on r12 was stopped when the work was landed. Next: `make b0
-  A0_VARIANT=r12`, `make b0-signoff A0_VARIANT=r12`, `make b0-views`, and
-  release 1.0.
-* A0's views: `make views FLOW_VARIANT=r12` wrote all 31 files into
-  `build/views/a0` beside the PASS verdict (13 min 40 s at 8 threads); its
-  timing summary gives the sign-off run's setup and hold figures at every
-  corner in both modes. B0's views wait for B0's route.
-* `make signoff` from a clean checkout has never run in one piece. Its
-  stages on r12 took: global route 1 h 46 min (8 threads), detailed route
-  1 h 4 min and routed repair 1 h 6 min (14 threads), finish about 8
-  minutes, `signoff` 48 minutes beside other runs; with synthesis,
-  placement, the tree stage and B0 it is longer than a working session.
+* Release 1.0 is not marked: it waits for one `make signoff` from a clean
+  checkout. That run (commit 53fe4cc, in a clean clone, `make signoff
+  SIGNOFF_FLAGS=--record`) rebuilt synthesis, floorplan and placement (the
+  placed database byte-identical to r12's), the tree stage (byte-identical
+  to r12's), the global route (its log line for line that of r12, its
+  database not byte-identical) and the detailed route (its first pass
+  64,106 markers against r12's 64,194, ended at 0), and was stopped in its
+  routed repair when the work was landed. Its A0 stages take about 4 h 45
+  min alone on the machine, and `signoff` and B0 add about 2 h 45 min, so
+  the whole target does not fit in one working session. A later session
+  can bring that clone to the current commit (the B0 scripts changed after
+  53fe4cc; nothing that the A0 stages read did) and run `make signoff`
+  again there, which should take up the flow at the routed repair, since
+  each ORFS stage is skipped when its database is newer than its inputs
+  (not tried). Then `signoff run --release` on each configuration.
+* B0's hand-off views (`make b0-views A0_VARIANT=r12`) are not written yet:
+  they wait for B0's recorded sign-off run on the same database. A0's were
+  written from r12 beside its PASS verdict (`make views FLOW_VARIANT=r12`,
+  31 files in `build/views/a0`, 13 min 40 s).
 * Routed hold at FF is +8.7 ps, under the 10 ps margin that the routed
   repair works to (the repair reached +10.2 ps on its first extraction;
-  the whole-die route after it read it again). B0's repair reads +3.7 ps
-  at FF with B0's 10 ps uncertainty before its 13 hold buffers.
+  the whole-die route after it read it again). With B0's 10 ps uncertainty
+  A0 reads +3.7 ps at FF, and B0 ends at +2.8 ps there after its 18 hold
+  delay cells and its own whole-die route (repaired to +5.1 ps on
+  estimates).
 * The tree stage's hold repair ends at +7.7 ps on r12 (margin 10 ps), and
   the tree builder's dropping of clock-gate sinks is mended, not traced.
 * B0: the limits of the lock are A0's; the B0 configuration cannot tighten
@@ -175,13 +193,13 @@ model` also needs rumur (Debian package `rumur`).
 | `make model` | Both Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | A0 flow stages, each from the database of the one before |
 | `make global-place` | The flow through global placement with its checks, as CI runs it |
-| `make b0` | The B0 ECO on the A0 final database (variant `b0`); `b0-signoff` runs `signoff` on it with `signoff/fcrsp_sched_b0.toml` and the B0 checks |
+| `make b0` | The B0 ECO on the A0 final database (variant `b0`, `A0_VARIANT` names the A0 build): repair, whole-die route, then `b0-swaps` (threshold swaps on the routed database) and the finish; `b0-signoff` runs `signoff` on it with `signoff/fcrsp_sched_b0.toml` and the B0 checks |
 | `make layout-image` | The placement picture by unit |
 | `make rc-compare` | The global-route estimate of the detailed router's start database against the routed extraction, net by net |
 | `make b0-guides`, `b0-guides-fails` | Every signal net of the A0 database has a global-route guide (needed by B0's whole-die route), and its failure case |
 | `make figures FIGURES_STAGE=cts` or `final` | Slack, clock, hold-cell and B0 figures of a stage at each corner |
 | `make checks`, `make checks-fail-cases` | The project's own checks on the final database, and their failure cases |
 | `make views`, `make b0-views` | Hand-off views of A0 (`build/views/a0`) or B0 (`build/views/b0`) from the final database: GDS, LEF, netlist, SPEF, both SDCs and their resolved copies, a Liberty model per corner, setup, hold and transition reports per mode and corner, and the verdict of the configuration's last whole `signoff` run on that database (the target fails without one) |
-| `make signoff` | Everything from a clean checkout: A0 to GDS, `signoff` and the project's own checks, then B0 and the same on it |
+| `make signoff` | Everything from a clean checkout: A0 to GDS, `signoff` and the project's own checks, then B0 and the same on it; `SIGNOFF_FLAGS=--record` records both runs in `runs/signoff.csv` |
 
 Outputs go to `build/`.
