@@ -215,7 +215,10 @@ its pins, outline, macros and clock tree are A0's. Under B0's limits its
 functional-mode figures on its own extraction are setup +5.5 ps at SS and
 hold +18.4 ps at SS and +2.8 ps at FF, with no data pin over 100 ps
 (estimates, typical-only SRAM views). A chip that holds B0 to A0's looser
-limits has more margin than these figures. B0's views are not written yet.
+limits has more margin than these figures. ``make b0-views A0_VARIANT=r12``
+(at c98ab55) wrote B0's 31 files into ``build/views/b0`` beside the PASS
+verdict of B0's recorded sign-off run; its timing summary gives that run's
+figures (worst data pin 1.3 ps inside 100 ps at SS).
 
 Hand-off views
 --------------

@@ -162,7 +162,7 @@ Sign-off of the second run
 
 A run just before it, without ``--record``, had passed the same 29 checks
 and failed ``record`` alone (``runs/signoff.csv has no row for
-fcrsp_sched_b0``). ``make b0-checks`` of that run, on the same database:
+fcrsp_sched_b0``). ``make b0-checks`` after each of the two runs, on the same database:
 ``TOUCHED 1140 added, 78 resized, 0 moved, 0 removed``, ``TOUCHED 1218 of
 112631 A0 instances without fill and taps, 1.08% (at most 3%)``, PASS; its
 failure cases fail as they must; targets 5 pass (SLVT 5.47%, hold cells

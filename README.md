@@ -20,8 +20,7 @@ their row along the north edge with the channels between them, and the
 standard cells coloured by unit. Gates that synthesis renamed take the unit
 of most of their neighbours.
 
-**Status: A0 is signed off; B0 passes every check of its configuration
-and is signed off (`SIGNOFF PASS fcrsp_sched_b0`, recorded).** The whole `signoff` run on r12's
+**Status: A0 and B0 are signed off; release 1.0 is not marked.** The whole `signoff` run on r12's
 final database (signoff 1.6d, run at 5f7e3a3, recorded in
 `runs/signoff.csv`) gave `SIGNOFF PASS fcrsp_sched: 28 passed` (not
 applicable: frozen, antenna, rebuilt, levels, faults, record), with
@@ -40,13 +39,16 @@ typical-only SRAM views and is an estimate. Records: `runs/r12_route.rst`
 (global route to routed repair), `runs/r11_route.rst` and earlier records
 for the causes fixed on the way.
 
-B0 ran on r12's final database (`make b0 A0_VARIANT=r12`, record
-`runs/b0_r12.rst`): slew repaired to 85 ps with 1,122 buffers, 18 hold
+B0 ran on r12's final database (`make b0 A0_VARIANT=r12`: repair and
+route at f638bc9, swaps at 3258e46; record `runs/b0_r12.rst`): slew repaired to 85 ps with 1,122 buffers, 18 hold
 delay cells, every signal net routed again on its guides (10 passes to 0
 markers), then 51 cells swapped to their SLVT twin of the same footprint
 on the routed database (`make b0-swaps`), which took setup at SS from
 -26.3 to +5.5 ps and the last 3 data pins over 100 ps to 0 without
-changing a wire. The whole `signoff` run with `signoff/fcrsp_sched_b0.toml` on that database (run at 3258e46, recorded in `runs/signoff.csv`) gave `SIGNOFF PASS fcrsp_sched_b0: 29 passed` (not applicable: antenna, rebuilt, levels, faults, record). `scripts/touched.tcl` counts 1,218 of
+changing a wire. The whole `signoff` run with `signoff/fcrsp_sched_b0.toml`
+on that database (run at 3258e46, recorded in `runs/signoff.csv`) gave
+`SIGNOFF PASS fcrsp_sched_b0: 29 passed` (not applicable: antenna, rebuilt,
+levels, faults, record). `scripts/touched.tcl` counts 1,218 of
 112,631 A0 instances touched (1.08%: 1,140 added, 78 resized, none moved
 or removed); hold cells are 1.21% of cell area; SLVT 5.47%. A first run
 with a 95 ps slew target failed only on data slew after its whole-die
@@ -85,7 +87,7 @@ A0_VARIANT=r12` on that database. Records: `runs/r12_route.rst`,
 | Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: +26.6 ps at SS (`u_rsp_pool.appq_free[2]` to `clock_gate_split_898/ENA`), +252.0 ps TT, +310.2 ps FF | `func`: +5.5 ps at SS, +251.0 ps TT, +309.1 ps FF | r12 sign-off; B0 sign-off |
 | Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func` and `shift`: +24.0 ps SS, +16.4 ps TT, +8.7 ps FF | `func` and `shift` with 10 ps uncertainty: +18.4 ps SS, +11.2 ps TT, +2.8 ps FF | r12 sign-off; B0 sign-off |
 | Scan shift timing | 100 MHz, 40% port budgets | setup +821.0 / +915.8 / +968.4 ps at SS / TT / FF; hold as above | setup +822.1 / +916.4 / +969.2 ps; hold as above | r12 sign-off; B0 sign-off |
-| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | no pin over; worst data pin 113.9 ps at SS (a pool SRAM address input) | no pin over 100 ps | r12 sign-off; B0 sign-off |
+| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | no pin over; worst data pin 113.9 ps at SS (a pool SRAM address input) | no pin over 100 ps; worst data pin 98.7 ps at SS | r12 sign-off; B0 sign-off and `b0-views` |
 | Clock pins at TT | 60 ps | 47.5 ps worst of 21,625 pins | 48.5 ps worst (tree frozen, wires routed again) | r12 sign-off; B0 sign-off |
 | Port skew | port budgets | 26.8 ps at SS on `clk` (limit 56.8 ps) | 27.2 ps at SS on `clk` | r12 sign-off; B0 sign-off |
 | Port buffers | a buffer at every switching port | every port has one | every port has one | r12 sign-off; B0 sign-off |
@@ -126,10 +128,13 @@ A0_VARIANT=r12` on that database. Records: `runs/r12_route.rst`,
   again there, which should take up the flow at the routed repair, since
   each ORFS stage is skipped when its database is newer than its inputs
   (not tried). Then `signoff run --release` on each configuration.
-* B0's hand-off views (`make b0-views A0_VARIANT=r12`) are not written yet:
-  they wait for B0's recorded sign-off run on the same database. A0's were
-  written from r12 beside its PASS verdict (`make views FLOW_VARIANT=r12`,
-  31 files in `build/views/a0`, 13 min 40 s).
+* Hand-off views: `make b0-views A0_VARIANT=r12` (at c98ab55) wrote all 31
+  files into `build/views/b0` beside the PASS verdict of B0's recorded run
+  (about 12 minutes beside that run's checks); its timing summary repeats
+  that run's setup and hold figures at every corner in both modes, and the
+  worst data pin is 1.3 ps inside 100 ps at SS. A0's were written from r12
+  beside its PASS verdict (`make views FLOW_VARIANT=r12`, 31 files in
+  `build/views/a0`, 13 min 40 s).
 * Routed hold at FF is +8.7 ps, under the 10 ps margin that the routed
   repair works to (the repair reached +10.2 ps on its first extraction;
   the whole-die route after it read it again). With B0's 10 ps uncertainty
