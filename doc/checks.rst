@@ -123,8 +123,8 @@ Failure case: ``tests/cases/xcheck_lost_reset.tcl`` follows ``xc_valid`` back
 through buffers to its register and opens that register's D pin in a copy of
 the database, so the register never leaves the unknown state.
 ``xcheck-fails`` passes only if ``xc_valid`` is reported unknown. It looks for
-``xc_valid`` by name, because the intact netlist already fails on
-``scan_out``.
+``xc_valid`` by name, so that the case passes only on the fault that it puts
+in and not on an unknown output from another cause.
 
 Targets
 -------
@@ -181,6 +181,26 @@ SLVT twin, each in a copy of the database. ``targets-fails`` runs the database
 session on each copy with the timing lists of the intact database, and passes
 only if ``pins_off_edge`` reads 1 and MISS with ``mac_valid`` named, and
 ``slvt_share_pct`` reads MISS.
+
+B0 disturbance
+--------------
+
+``scripts/touched.tcl`` (``make b0-touched`` in ``eco/b0.mk``) compares the
+A0 final database with B0's. It counts the instances added, resized, moved
+and removed, fill and taps aside, against the requirements' 3%, and fails on
+a macro that changed. It also fails when a clock net of A0 is missing in B0
+or its wire in B0 is not exactly its A0 sequence of paths, points, vias and
+patches, and it prints how many clock nets were compared and how many
+differ. The clock nets are those of type CLOCK, those on a register or
+clock-gate clock pin, and those that feed them through buffers, inverters
+and gate clock pins.
+
+``make b0-touched-fails`` runs the check on three copies of A0, each of which
+must fail: every 25th logic cell swapped to its other Vt
+(``tests/cases/b0_touched_excess.tcl``), bank 3 moved by a site
+(``tests/cases/b0_macro_moved.tcl``), and a stub of four tracks added to the
+first clock net's wire (``tests/cases/b0_clock_wire_changed.tcl``), which
+must be the one net named.
 
 Run on the placed database
 --------------------------

@@ -281,9 +281,14 @@ Flow settings
   unrepaired pins by up to 14 ps on r12), setup back to 2 ps, hold with
   delay cells to 5 ps beyond the 10 ps uncertainty, then resizing where a
   delay cell would cost setup; only new and resized cells legalized; every
-  signal net routed again on its guides (``flow/b0_eco.tcl``). After the
-  fill stage, ``flow/b0_routed.tcl`` swaps cells to their SLVT twin of the
-  same footprint on the routed database, so no wire changes: the cells of
+  signal net outside the clock tree routed again on its guides
+  (``flow/b0_eco.tcl``). The clock nets keep their A0 wires. The detailed
+  router neither rips up nor rewrites a FIXED wire, so their wires are FIXED
+  for the route and ROUTED again after it. Through the repair the clock nets
+  and their drivers are dont-touch, and registers and clock gates dont-use,
+  so that no pin of the tree changes. After the fill stage,
+  ``flow/b0_routed.tcl`` swaps cells to their SLVT twin of the same
+  footprint on the routed database, so no wire changes: the cells of
   paths under 5 ps of setup slack (leaving alone cells with a pin under
   10 ps of hold slack) and the drivers of pins still over the slew limit;
   a round that makes setup or hold worse and below zero is undone

@@ -120,10 +120,11 @@ b0-touched:
 	grep '^TOUCHED' $(B0_CHECKS_OUT)/touched.log
 
 # A copy of A0 with every 25th logic cell swapped to its other Vt must fail
-# on the share, and one with a macro moved by a site on the macro.
+# on the share, one with a macro moved by a site on the macro, and one with a
+# stub on a clock net's wire on that net alone.
 b0-touched-fails:
 	mkdir -p $(B0_CHECKS_OUT)/cases
-	for case in b0_touched_excess b0_macro_moved; do \
+	for case in b0_touched_excess b0_macro_moved b0_clock_wire_changed; do \
 	  CHECKS_DB=$(A0_DB) BAD_DB=$(B0_CHECKS_OUT)/cases/$$case.odb \
 	    $(B0_OPENROAD) -log $(B0_CHECKS_OUT)/cases/$$case.log tests/cases/$$case.tcl || exit 1; \
 	  if TOUCHED_A0_DB=$(A0_DB) TOUCHED_B0_DB=$(B0_CHECKS_OUT)/cases/$$case.odb \
@@ -134,8 +135,13 @@ b0-touched-fails:
 	done
 	grep -q '^TOUCHED [0-9]* of [0-9]* A0 instances .*, [3-9]\.[0-9]*% (at most 3%)' $(B0_CHECKS_OUT)/cases/touched_b0_touched_excess.log
 	! grep -q '^TOUCHED macro' $(B0_CHECKS_OUT)/cases/touched_b0_touched_excess.log
+	grep -q '^TOUCHED [1-9][0-9]* clock nets compared, 0 with wires' $(B0_CHECKS_OUT)/cases/touched_b0_touched_excess.log
 	grep -q '^TOUCHED macro g_bank\[3\].u_xt_bank.u_ram.u_macro moved' $(B0_CHECKS_OUT)/cases/touched_b0_macro_moved.log
-	echo "touched rejects 4% of the cells resized and the moved macro"
+	grep -q '^TOUCHED [1-9][0-9]* clock nets compared, 1 with wires that differ from A0, 0 missing in B0' \
+	  $(B0_CHECKS_OUT)/cases/touched_b0_clock_wire_changed.log
+	net=$$(sed -n 's/^TOUCHED case: clock net \(.*\) gains a stub on .*/\1/p' $(B0_CHECKS_OUT)/cases/b0_clock_wire_changed.log); \
+	  test -n "$$net" && grep -qF "TOUCHED clock net $$net: wires differ from A0" $(B0_CHECKS_OUT)/cases/touched_b0_clock_wire_changed.log
+	echo "touched rejects 4% of the cells resized, the moved macro and the changed clock wire"
 
 # Hold-cell share, SLVT share and pin edges on the B0 database, by the
 # project's target script with the B0 constraints

@@ -200,6 +200,28 @@ proc unrouted_nets {block} {
   return $nets
 }
 
+proc net_pins {net} {
+  return [lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] \
+                        [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+# Every clock net must have its A0 pins, and none of its cells may be new,
+# moved or resized, or its kept wires would no longer meet them.
+proc check_clock_tree {block clock_pins before label} {
+  set changed [changed_cells $block $before]
+  dict for {name pins} $clock_pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_pins $net] ne $pins} {
+      utl::error FLW 996 "$label changed the pins of clock net $name"
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        utl::error FLW 996 "$label changed [[$iterm getInst] getName] on clock net $name"
+      }
+    }
+  }
+}
+
 # A0 FIGURES
 # Nets that the repair changes are timed on estimates from placement (Steiner
 # trees), and every other net on the routed SPEF, which is read over the
@@ -214,6 +236,32 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_routed_parasitics $spef
 b0_figures "A0"
+
+# CLOCK TREE
+# The tree is frozen and keeps its A0 wires. Its nets and the cells that drive
+# them are dont-touch, so that no repair buffers, resizes or removes them (the
+# SLVT swaps after the route skip them too). Registers and clock gates are
+# dont-use, so that no sink of the tree changes its master either, because a
+# dont-touch register stops the hold repair at its data pin (RSZ-3009).
+set clock_nets [clock_nets $block]
+set clock_pins [dict create]
+dict for {name net} $clock_nets {
+  $net setDoNotTouch 1
+  dict set clock_pins $name [net_pins $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isSequential]} {
+      set_dont_use [get_lib_cells */[$master getName]]
+    }
+  }
+}
+utl::info FLW 997 "[dict size $clock_nets] clock nets and their drivers are dont-touch, registers and clock gates dont-use"
 
 # TRANSITION
 # The HB delay cells are kept for hold. As wire and slew buffers they cost 70
@@ -241,6 +289,7 @@ b0_figures "After hold repair"
 # LEGALIZATION
 # Only new and resized cells are legalized, so that every other cell stays put.
 legalize_changed $block $before
+check_clock_tree $block $clock_pins $before "The B0 repair"
 
 # ROUTING
 # The tools already strip the wires of a net whose pins change. A net keeps
@@ -282,10 +331,22 @@ if {!$::env(B0_DETAILED_ROUTE)} {
 # the whole die anyway (20 minutes a pass) and stopped four times on pins of
 # untouched cells without an access point (DRT-1231); stripping the failing
 # cells' nets did not mend it (runs/r7_routed_repair.rst). With B0_ROUTE_ALL,
-# every signal net loses its wires and the detailed router routes the whole
-# die on the global-route guides, as the A0 detailed route does.
+# every signal net outside the clock tree loses its wires and the detailed
+# router routes the whole die on the global-route guides, as the A0 detailed
+# route does. The clock nets keep their A0 wires. The detailed router rips up
+# and rewrites every wire but a FIXED one, so they are FIXED for the route,
+# ROUTED again after it and compared with their A0 sequence.
+set kept [dict create]
+dict for {name net} $clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    dict set kept $name [wire_sequence $net]
+  }
+}
 if {$::env(B0_ROUTE_ALL)} {
-  strip_signal_wires $block B0_ROUTE_ALL
+  strip_signal_wires $block B0_ROUTE_ALL $kept
+}
+foreach name [dict keys $kept] {
+  set_wire_type [$block findNet $name] FIXED
 }
 
 set_thread_count $::env(B0_ROUTE_THREADS)
@@ -299,6 +360,20 @@ if {![design_is_routed]} {
   utl::error FLW 978 "Nets are left unrouted after the B0 repair"
 }
 set_thread_count $::env(NUM_CORES)
+
+check_clock_tree $block $clock_pins $before "The B0 route"
+set moved {}
+dict for {name sequence} $kept {
+  set net [$block findNet $name]
+  set_wire_type $net ROUTED
+  if {[wire_sequence $net] ne $sequence} {
+    lappend moved $name
+  }
+}
+if {$moved ne {}} {
+  utl::error FLW 998 "[llength $moved] clock nets lost their A0 wires in the B0 route, first [lrange $moved 0 4]"
+}
+utl::info FLW 999 "[dict size $kept] clock nets keep their A0 wires"
 
 # B0 FIGURES
 set database $::env(RESULTS_DIR)/5_3_b0.odb

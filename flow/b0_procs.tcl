@@ -68,11 +68,13 @@ proc b0_figures {label} {
   }
 }
 
-# A cell that the repair may resize or swap
+# A cell that the repair may resize or swap. Cells that drive clock nets are
+# dont-touch from the start of the B0 repair.
 proc resizable {cell} {
-  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
   return [expr {![$master isBlock] && ![$master isSequential] && [$master getType] eq "CORE"
-                && ![string match ICG* [$master getName]]}]
+                && ![string match ICG* [$master getName]] && ![$inst isDoNotTouch]}]
 }
 
 # THRESHOLD SWAPS ON THE ROUTED DATABASE

@@ -21,8 +21,10 @@ proc placed_instances {block} {
   return $instances
 }
 
-set a0 [placed_instances [load_block $::env(TOUCHED_A0_DB)]]
-set b0 [placed_instances [load_block $::env(TOUCHED_B0_DB)]]
+set a0_block [load_block $::env(TOUCHED_A0_DB)]
+set b0_block [load_block $::env(TOUCHED_B0_DB)]
+set a0 [placed_instances $a0_block]
+set b0 [placed_instances $b0_block]
 if {[dict size $a0] == 0 || [dict size $b0] == 0} {
   utl::error FLW 981 "no placed instances to compare"
 }
@@ -67,13 +69,37 @@ puts [format "TOUCHED %d of %d A0 instances without fill and taps, %.2f%% (at mo
   $touched [dict size $a0] $share $limit_pct]
 
 # MACRO PLACEMENT
-# Outline, pins and the clock tree are held by the sign-off configuration's
-# frozen table, which does not look at the macros.
+# Outline, pins and the clock tree's cells and sinks are held by the sign-off
+# configuration's frozen table, which does not look at the macros or at the
+# clock wires.
 foreach fault $macro_faults {
   puts "TOUCHED $fault"
 }
 
-if {$share > $limit_pct || [llength $macro_faults]} {
+# CLOCK WIRES
+# Each clock net of A0 must have exactly its A0 wire sequence in B0.
+source [file dirname [info script]]/../flow/eco_procs.tcl
+set compared 0
+set differing 0
+set clock_faults {}
+dict for {name net} [clock_nets $a0_block] {
+  set b0_net [$b0_block findNet $name]
+  if {$b0_net eq "NULL"} {
+    lappend clock_faults "clock net [string map {\\ ""} $name] missing in B0"
+    continue
+  }
+  incr compared
+  if {[wire_sequence $net] ne [wire_sequence $b0_net]} {
+    incr differing
+    lappend clock_faults "clock net [string map {\\ ""} $name]: wires differ from A0"
+  }
+}
+puts "TOUCHED $compared clock nets compared, $differing with wires that differ from A0, [expr {[llength $clock_faults] - $differing}] missing in B0"
+foreach fault [lrange $clock_faults 0 19] {
+  puts "TOUCHED $fault"
+}
+
+if {$share > $limit_pct || [llength $macro_faults] || [llength $clock_faults]} {
   puts "TOUCHED: FAIL"
   exit 1
 }
