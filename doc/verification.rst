@@ -30,8 +30,12 @@ ports" and "Frames". It keeps:
   the ERSP decision (nonzero status, fused, or ratio count plus 1 reaching the
   ratio), taken in the order the login's frames appear on the link
 * the RSN of each login, from 1 after a core reset
-* the bytes of every frame beat, ``mac_empty`` and the delimiters
-* ``DROP_STATE``, ``DROP_ID``, ``FRAMES``, ``ERSPS`` and the credit count
+* the bytes of every frame beat, ``mac_empty`` and the delimiters, with the
+  completion dwords of an ERSP in NVMe byte order
+* the IDs owed on ``xc_xid``, in the order of their frames
+* ``DROP_STATE``, ``DROP_ID``, ``FRAMES``, ``ERSPS`` and the credit count,
+  which is loaded at the end of the sweep and set by every write of
+  ``CREDIT_INIT``
 * the login context words, ``CREDIT_INIT`` and ``RSP_SEQ_ID``
 
 Completions of one login in different banks may be appended in another order
@@ -39,6 +43,17 @@ than they were accepted, as the specification allows. The model therefore
 holds order only among completions of one login in one bank, where the bank
 queue and the fixed lookup latency keep it. The ratio count is replayed in
 link order, so the ERSP decision stays exact either way.
+
+The command receiver opens an ID only while it is free, that is not opened
+since the core reset or returned on ``xc_xid`` since its last open ("Interface
+of fcrsp_sched", section "Requests that meet"). An open of any other ID is
+outside the interface and has no defined outcome, so the bench never drives
+one. The model fails the run if it sees the first beat of such an open.
+
+The bench cannot see the cycle in which the core performs a ``CREDIT_INIT``
+write. Every such write is therefore made while no frame is being picked and
+no R_RDY is on its way, and the model then takes the written value as the
+count.
 
 Checks
 ------
@@ -51,7 +66,8 @@ Checks
      - Rule
    * - Frame content
      - Every beat equals the model's beat, including D_ID and S_ID of the
-       login, SEQ_ID, RX_ID, RSN, transferred length and DW1 sent as 0
+       login, SEQ_ID, RX_ID, RSN, transferred length, DW1 sent as 0 and the
+       byte order of the completion dwords
    * - Delimiters
      - ``mac_sof`` on beat 0 only, ``mac_eof`` on beat 4 or 6 only,
        ``mac_empty`` 4 or 0 on the last beat and 0 elsewhere
@@ -62,22 +78,34 @@ Checks
        waits, credit is available and ``mac_ready`` is high (see below)
    * - IDs
      - Every ID comes back on ``xc_xid`` exactly once, after its frame's last
-       beat, and none for a dropped completion or after a core reset
+       beat and in the order of the frames, and none for a dropped completion
+       or after a core reset
+   * - Answers
+     - Every completion accepted 3 or more cycles after its open's second
+       beat, with an open row of a login below ``LOGINS``, makes exactly one
+       frame. The one-bank patterns list every such completion still without
+       a frame once the link has been idle for 100 cycles
    * - Order
      - Frames of one login in one bank leave in acceptance order
    * - Credit
-     - No frame starts beyond ``CREDIT_INIT`` plus the R_RDYs given, and
-       ``CREDIT`` matches the model whenever the link is quiet
+     - No frame starts beyond the count last loaded or written plus the
+       R_RDYs given since, and ``CREDIT`` matches the model whenever the link
+       is quiet
    * - Counters
      - ``DROP_STATE``, ``DROP_ID``, ``FRAMES``, ``ERSPS`` and ``STATUS`` read
        as predicted at the end of every run
    * - Core reset
-     - ``mac_valid``, ``xc_valid``, ``cpl_ready`` and ``xo_ready`` low while
-       in reset and during the sweep, and the readies rise 256 to 300 cycles
-       after the reset ends
+     - ``mac_valid``, ``xc_valid``, ``cpl_ready`` and ``xo_ready`` sampled
+       low at every edge after the one at which the reset takes effect (the
+       second rising edge after ``rst_n`` falls) until the reset ends.
+       ``mac_valid`` and ``xc_valid`` stay low through the sweep, and the
+       readies rise 256 to 300 cycles after the reset ends. Transfers at the
+       edge at which the reset takes effect are judged as usual
    * - APB
      - Reset values, refused writes and addresses, read data, and the
-       outcome of accesses around both resets
+       outcome of accesses around both resets. ``apb_pready`` sampled low at
+       every ``pclk`` edge after the one at which the APB reset takes effect
+       (the second rising edge after ``presetn`` falls) until the reset ends
    * - ``scan_out``
      - 0 in functional mode
    * - Idle latency
@@ -90,8 +118,9 @@ Checks
      - A second fill of the pool holds as many completions as the first
    * - ID return queue
      - With ``xc_ready`` held low, exactly ten frames end and the link then
-       stops. The frame builder holds eight IDs for return and two closes
-       ("FC-NVMe target response scheduler", section "Frame builder")
+       stops, with eight IDs held for return or their closes outstanding and
+       two closes waiting ("Interface of fcrsp_sched", section "Exchange
+       close")
    * - Stimulus timing
      - In the ``weights`` run the second completion of each pair must be
        taken on its planned cycle, so a sweep across the pick cannot slip
@@ -121,6 +150,11 @@ more. The no-idle check also needs ``xc_ready`` high for the last 32 cycles,
 since the frame builder waits for ID return space ("FC-NVMe target response
 scheduler", section "Frame builder").
 
+Where exchange IDs all fall in one bank, the ``single`` run counts the idle
+cycles under the same rule instead of failing on the first. It prints the
+count, the number of gaps and the cycles measured, and fails if the count is
+not 0.
+
 The workload run prints ``FIGURE rsp_frame_cycles``, ``FIGURE
 ersp_frame_cycles`` and ``FIGURE idle_latency_cycles``, and ``FIGURE
 workload_start_ns`` and ``FIGURE workload_end_ns`` around its traffic, which
@@ -133,12 +167,11 @@ Outcomes left open
 Where the specification allows more than one outcome, the bench accepts each
 of them and then follows the one that happened:
 
-* A reset may need one edge more than "takes effect at the second edge" when
-  the flops are reset synchronously, so transfers at the third edge after the
-  pin falls are not judged, and the outputs must be low from the fourth.
 * A completion accepted less than 3 cycles after its open's second beat may be
   answered or dropped. After 40 cycles with no frame it is counted as dropped,
-  and the row is then completed again.
+  and the row is then completed again. In the one-bank patterns of the
+  ``banks`` run, where other frames keep coming, it is counted as dropped once
+  the link has been idle for 100 cycles.
 * A context write racing frames of its own login may give the old or the new
   D_ID and S_ID, never the old after the new, and only the new once the write
   has completed and 40 cycles have passed.
@@ -149,9 +182,8 @@ Runs
 ----
 
 The cycle counts are ``clk`` cycles of one run on the RTL with ``LOGINS`` at
-48, 99,004 in all. The sign-off bench check reported 10.2 s of simulation for
-the whole set. Run one after another on the same machine, the set took 10.9 s
-before the changes in "Mutants" below and 11.7 s after them.
+48, 118,996 in all. The sign-off bench check reported 4.3 s of simulation for
+the whole set.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +199,13 @@ before the changes in "Mutants" below and 11.7 s after them.
      - 8,608
    * - ``single``
      - One backlogged login of weight 1 and one of weight 255, each with
-       zero FCP_RSPs and with ERSPs. Every interval must be 5 or 7 cycles
-     - 2,886
+       zero FCP_RSPs and with ERSPs. Every interval must be 5 or 7 cycles.
+       Then, with ``CREDIT_INIT`` at 0x8000, four logins of ratio 255 and
+       every exchange ID in bank 6, opens at full rate while IDs are free,
+       each completed 3 to 6 cycles after its second beat, and R_RDY 0 to 4
+       cycles after each frame, for 3,000 cycles. Idle cycles are counted
+       and must be 0
+     - 7,798
    * - ``weights``
      - Every login picked twice in a row with both credits at once, first
        with both entries waiting (in descending login order), then with the
@@ -199,35 +236,52 @@ before the changes in "Mutants" below and 11.7 s after them.
      - Completions alternating over bank b and bank b+3 while opens hit
        bank b, and opens and completions at full rate into bank b, for each of
        the eight banks. 72 idle probes, nine into each bank, with the previous
-       close, an open at -3 to +1 cycles and APB context writes around them
-     - 11,336
+       close, an open at -3 to +1 cycles and APB context writes around them.
+       Then 52 rounds in bank 0 of four completions at one a cycle, which
+       fill the bank's write queue, with two opens back to back behind them
+       and the second completed 3 cycles after its second beat (2 to 5 in the
+       last 12 rounds). The same mix drawn at random, 50 rounds each in
+       banks 5 and 2
+     - 16,865
    * - ``errors``
      - Duplicates 1, 2, 3 and 20 cycles apart, completions after the close
        and for a row never opened, IDs of 2048 and more (one aliasing an open
-       row), logins at and above ``LOGINS``, a completion 0 to 5 cycles after
-       its open's second beat, and a reopen while the response waits
-     - 3,062
+       row), logins at and above ``LOGINS``, each on an ID of its own, and a
+       completion 0 to 5 cycles after its open's second beat
+     - 2,947
    * - ``apb``
-     - Every register after reset, address bits [1:0], writes to read-only
-       registers, ``CREDIT_INIT`` of 0, weight 0 and ratio 0, unlisted
-       addresses, logins at and above ``LOGINS`` (row 127 holds
-       ``CREDIT_INIT``), a context write racing its login's frames, credit
-       saturation and the holding registers cleared by an APB reset. Both
-       resets again with ``test_mode`` high
-     - 7,234
+     - The power-up sequence with no second core reset: ``STATUS[0]`` read,
+       ``CREDIT_INIT`` = 2, ``RSP_SEQ_ID`` and the contexts written, three
+       exchanges and no R_RDY, so that exactly two frames go and ``CREDIT``
+       reads 0. Every register after reset, address bits [1:0], writes to
+       read-only registers, ``CREDIT_INIT`` of 0, weight 0 and ratio 0,
+       unlisted addresses, logins at and above ``LOGINS`` (row 127 holds
+       ``CREDIT_INIT``), a context write racing its login's frames,
+       ``CREDIT`` after a write of ``RSP_SEQ_ID`` and after a write of
+       ``CREDIT_INIT`` = 3 in operation, which then lets exactly three of five
+       frames go, credit saturation and the holding registers cleared by an
+       APB reset. Both resets again with ``test_mode`` high
+     - 8,000
    * - ``reset``
      - A core reset in mid-frame with traffic on every login and a context
        write in the crossing. Four APB accesses during the reset and one
        during the sweep. The sweep, ``STATUS``, the credit reload, a
        completion and an open in the first cycle of ready, and a row opened
        before the reset found free. Every login's context is then checked
-       over APB and in a frame, with RSN 1
-     - 8,220
+       over APB and in a frame, with RSN 1. A core reset during a burst into
+       each bank, twice. Last, a core reset in beat 1 of a frame while
+       returned IDs wait on ``xc_xid``, with ``xc_ready`` raised as ``rst_n``
+       falls, so that a frame in progress and a waiting ID meet the edge at
+       which the reset takes effect
+     - 15,342
    * - ``apb_reset``
      - Traffic on five logins while ``presetn`` is asserted 0 to 11
        ``pclk`` cycles into a context write, the first access after each
-       release, login 0 and the written login checked each time
-     - 5,694
+       release, login 0 and the written login checked each time. Then
+       ``presetn`` asserted 0 to 11 ``pclk`` cycles into a read of
+       ``CREDIT_INIT``, so that in one of them the core's answer reaches the
+       APB side at the edge at which the APB reset takes effect
+     - 7,437
    * - ``pool``
      - Credit held at 0 while 600 completions of 600 open exchanges arrive at
        one a cycle. The intake must hold at least the pool's 512 and lose
@@ -237,8 +291,11 @@ before the changes in "Mutants" below and 11.7 s after them.
    * - ``ersp``
      - Ratios 1, 2, 5, 3 and 255 (the 255th response), nonzero status in the
        middle of a ratio count, fused opens, phase tag alone, DW1 not zero,
-       bytes moved at its limits with the ignored bits set, RSN per login
-     - 3,220
+       bytes moved at its limits with the ignored bits set, RSN per login.
+       The example of "Interface of fcrsp_sched", section "Frames" (DW0 =
+       0x11223344, DW2 = 0x00010002, DW3 = 0x0004ABCD) must give beat 5 =
+       0x4433221100000000 and beat 6 = 0x02000100CDAB0400
+     - 3,255
 
 Design review faults
 --------------------
@@ -429,15 +486,13 @@ What is not covered
   ``FRAMES`` and ``ERSPS``, which need 65,535 drops or 2^32 frames.
 * Which appends see the old ratio after a ratio write, which the
   specification leaves free. Ratios are never changed under traffic.
-* A completion for a row reopened while its first response still waits.
-  The bench reopens such a row but sends no completion until the close.
 * Scan shift mode. ``scan_en`` stays 0, and ``test_mode`` is raised only
   around the two resets at the end of the ``apb`` run.
-* The order of returned IDs, which follows the close writes and cannot be
-  seen at the ports.
-* Completion back-pressure comes only from the ``banks`` and ``pool`` runs,
-  and open back-pressure mainly from ``banks``. The ``gaps`` run never holds
-  ``cpl_ready`` or ``xo_ready`` low.
+* Completion back-pressure comes only from the ``banks``, ``single`` and
+  ``pool`` runs, and open back-pressure mainly from ``banks`` and ``single``.
+  The ``gaps`` run never holds ``cpl_ready`` or ``xo_ready`` low.
+* A pick or an R_RDY in the cycle in which the core performs a
+  ``CREDIT_INIT`` write, which the bench cannot place.
 * ``LOGINS`` other than the default.
 * The address and data of the crossing being cleared by an APB reset can only
   show when the core takes the request late. The ``apb_reset`` run checks the

@@ -131,6 +131,7 @@ module fcrsp_sched_tb;
   longint     last_cpl_edge  = -1;
   longint     last_eof_edge  = -1;
   int         cpl_accepted   = 0;
+  int         cpl_answered   = 0;             // completions the model requires to be answered
   int         cpl_stalls     = 0;             // cycles with valid high and ready low
   int         xo_stalls      = 0;
   int         stall_at       = -1;
@@ -149,6 +150,8 @@ module fcrsp_sched_tb;
   longint     xo_rise_edge   = -1;
   int         core_resets    = 0;
   int         frames_cut     = 0;
+  bit         effect_in_frame = 1'b0;           // at the edge where the last core reset took effect
+  bit         effect_xc_valid = 1'b0;
   bit         credit_programmed = 1'b0;
 
   // mac monitor
@@ -168,10 +171,22 @@ module fcrsp_sched_tb;
   longint     frames_started = 0;
   longint     rrdy_total     = 0;
   longint     rrdy_hist [8];
-  longint     credit_at_up   = 0;
+  longint     credit_base    = 0;             // count at the last load, with the frames and R_RDYs seen by then
+  longint     credit_base_frames = 0;
+  longint     credit_base_rrdy   = 0;
+
+  // frame kept for a directed check
+  bit [63:0]  frame_beat [7];
+  int         watch_xid      = -1;
+  bit         watch_done     = 1'b0;
+  bit [63:0]  watch_beat [7];
 
   // rates
   bit         noidle_on      = 1'b0;
+  bit         idle_tally     = 1'b0;            // count idle cycles instead of failing on each
+  int         idle_cycles    = 0;
+  int         idle_gaps      = 0;
+  longint     last_idle_edge = -1;
   bit         fig_on         = 1'b0;
   longint     last_sof_edge  = -1;
   bit         last_backlog   = 1'b0;
@@ -244,6 +259,9 @@ module fcrsp_sched_tb;
   bit         apb_sampled_err  = 1'b0;
   bit         apb_abort      = 1'b0;
   int         p_low_edges    = 0;
+  int         p_high_edges   = 0;
+  bit         p_in_reset     = 1'b0;
+  int         p_reset_edges  = 0;
   bit [31:0]  hold_lo0       = '0;
 
   // GENERAL
@@ -333,8 +351,8 @@ module fcrsp_sched_tb;
     core_resets++;
   endtask
 
-  task automatic track_core_reset(output bit skip);
-    skip = 1'b0;
+  task automatic track_core_reset(output bit effect);
+    effect = 1'b0;
     if (!rst_n) begin
       rst_low_edges++;
       rst_high_edges = 0;
@@ -343,12 +361,9 @@ module fcrsp_sched_tb;
       rst_low_edges = 0;
     end
 
-    // The reset takes effect at the second edge, but synchronously reset flops may
-    // need one more to clear the outputs, so transfers at the third edge are not judged.
-    if (rst_low_edges == 3) begin
-      on_core_reset();
-      skip = 1'b1;
-    end
+    // Transfers at the edge where the reset takes effect are still judged, and the
+    // model is cleared after them.
+    if (rst_low_edges == 2) effect = 1'b1;
 
     if (releasing && rst_n && rst_high_edges == 2) begin
       release_edge = cycle;
@@ -378,21 +393,29 @@ module fcrsp_sched_tb;
         if (credit_programmed) begin
           model.sweep_done();
           model.credit_known = 1'b1;
-          credit_at_up = longint'(model.credit_init);
+          credit_loaded();
         end
       end
     end
   endtask
 
+  // From the edge at which the reset takes effect until it ends, and then through
+  // the sweep, the block offers and accepts nothing.
   task automatic check_quiet_outputs();
+    string when;
+    bit in_reset;
     if (!armed) return;
-    if (rst_low_edges >= 4 || sweeping) begin
-      if (mac_valid) fail("mac_valid high while the core is in reset or sweeping");
-      if (xc_valid) fail("xc_valid high while the core is in reset or sweeping");
+    in_reset = rst_low_edges >= 3 || (releasing && rst_n);
+    if (rst_low_edges >= 3) when = $sformatf("at edge %0d after the core reset took effect", rst_low_edges - 2);
+    else if (in_reset) when = "before the core reset ended";
+    else when = "during the sweep";
+    if (in_reset || sweeping) begin
+      if (mac_valid) fail($sformatf("mac_valid high %s", when));
+      if (xc_valid) fail($sformatf("xc_valid high %s", when));
     end
-    if (rst_low_edges >= 4) begin
-      if (cpl_ready) fail("cpl_ready high while the core is in reset");
-      if (xo_ready) fail("xo_ready high while the core is in reset");
+    if (in_reset) begin
+      if (cpl_ready) fail($sformatf("cpl_ready high %s", when));
+      if (xo_ready) fail($sformatf("xo_ready high %s", when));
     end
   endtask
 
@@ -404,7 +427,8 @@ module fcrsp_sched_tb;
     if (!xo_second) begin
       xo_first_beat = xo_data;
       xo_first_edge = cycle;
-      model.open_first(int'(xo_data[10:0]));
+      msg = model.open_first(int'(xo_data[10:0]));
+      if (msg != "") fail(msg);
       xo_second = 1'b1;
     end else begin
       first = xo_first_beat;
@@ -424,6 +448,7 @@ module fcrsp_sched_tb;
     cpl_accepted++;
     outcome = model.completion(cpl_data[143:128], cpl_data[127:0], cycle);
     xid = int'(cpl_data[138:128]);
+    if (outcome == CPL_ANSWER) cpl_answered++;
     if (order_arm && outcome == CPL_ANSWER) begin
       order_first = int'(model.rsp_login[xid]);
       order_arm   = 1'b0;
@@ -446,6 +471,7 @@ module fcrsp_sched_tb;
       frame_xid = -1;
       return;
     end
+    if (model.order_error != "") fail(model.order_error);
     frame_xid = xid;
     sof_at[xid] = frame_sof_edge;
     msg = model.check_beat0(xid, head_beat[0]);
@@ -520,9 +546,10 @@ module fcrsp_sched_tb;
     longint allowed;
     frames_started++;
     if (model.credit_known) begin
-      allowed = credit_at_up + rrdy_hist[(cycle - 3) % 8];
-      if (frames_started > allowed)
-        fail($sformatf("frame %0d started with credit for only %0d", frames_started, allowed));
+      allowed = credit_base + rrdy_hist[(cycle - 3) % 8] - credit_base_rrdy;
+      if (frames_started - credit_base_frames > allowed)
+        fail($sformatf("frame %0d started with credit for only %0d since the count was loaded with %0d",
+                       frames_started - credit_base_frames, allowed, credit_base));
     end
     model.picked();
 
@@ -569,6 +596,7 @@ module fcrsp_sched_tb;
       end
 
       if (beat_index < 3) head_beat[beat_index] = mac_data;
+      if (beat_index < 7) frame_beat[beat_index] = mac_data;
       if (beat_index == 2) begin
         if (mac_data[47:43] != '0) fail($sformatf("RX_ID %04h has bits [15:11] set", mac_data[47:32]));
         frame_identified(int'(mac_data[42:32]));
@@ -590,6 +618,10 @@ module fcrsp_sched_tb;
 
       if (mac_eof || beat_index >= 6) begin
         if (!mac_eof) fail("frame longer than seven beats");
+        if (frame_xid >= 0 && frame_xid == watch_xid) begin
+          watch_beat = frame_beat;
+          watch_done = 1'b1;
+        end
         if (frame_xid >= 0) begin
           model.frame_end(frame_xid);
           if (rrdy_auto) rrdy_at(cycle + longint'(rrdy_delay + ((rrdy_span > 0) ? rnd_range(0, rrdy_span) : 0)));
@@ -623,6 +655,12 @@ module fcrsp_sched_tb;
     held_xid = xc_xid;
   endtask
 
+  function automatic void credit_loaded();
+    credit_base        = longint'(model.credit);
+    credit_base_frames = frames_started;
+    credit_base_rrdy   = rrdy_total;
+  endfunction
+
   // Credit that has had time to reach a frame. R_RDYs of the last six edges are
   // left out, because one reaches the count two cycles later and a frame needs three more.
   function automatic int settled_credit();
@@ -633,17 +671,27 @@ module fcrsp_sched_tb;
     if (!noidle_on || !core_up || cycle - up_edge < 40) return;
     if (mac_valid || in_frame || !mac_ready || mac_low_last >= cycle - 1) return;
     if (cycle - xc_low_last <= 32 || !model.credit_known || settled_credit() < 3) return;
-    if (model.stale_pending(cycle, STALE_AGE))
+    if (!model.stale_pending(cycle, STALE_AGE)) return;
+    if (idle_tally) begin
+      if (last_idle_edge != cycle - 1) idle_gaps++;
+      idle_cycles++;
+      last_idle_edge = cycle;
+    end else begin
       fail("idle cycle on the MAC link while responses are pending and credit is available");
+    end
   endtask
 
   always @(posedge clk) begin
-    bit skip;
+    bit effect;
     cycle = cycle + 1;
-    track_core_reset(skip);
-    if (armed && !skip) begin
+    track_core_reset(effect);
+    if (armed) begin
       check_quiet_outputs();
       if (scan_out != '0) fail("scan_out is not 0 in functional mode");
+    end
+
+    // A transfer from a block in reset has already failed, and is not passed on.
+    if (armed && rst_low_edges < 3 && !(releasing && rst_n)) begin
       monitor_xo();
       monitor_cpl();
       monitor_mac();
@@ -658,16 +706,35 @@ module fcrsp_sched_tb;
       if (core_up && cpl_valid && !cpl_ready) cpl_stalls++;
       if (core_up && xo_valid && !xo_ready) xo_stalls++;
     end
+    if (effect) begin
+      effect_in_frame = in_frame;
+      effect_xc_valid = xc_valid;
+      on_core_reset();
+    end
     rrdy_hist[cycle % 8] = rrdy_total;
     if (!mac_ready) mac_low_last = cycle;
     if (!xc_ready) xc_low_last = cycle;
   end
 
-  // an APB access ends at the edge where psel, penable and pready are high
+  // An APB access ends at the edge where psel, penable and pready are high.
+  // apb_pready must be low from the edge at which the APB reset takes effect,
+  // the second after presetn falls, until the second edge after it rises.
   always @(posedge pclk) begin
-    if (!presetn) p_low_edges++;
-    else p_low_edges = 0;
-    if (p_low_edges >= 4 && apb_pready) fail("apb_pready high while presetn is asserted");
+    if (p_in_reset && apb_pready)
+      fail($sformatf("apb_pready high at pclk edge %0d after the APB reset took effect", p_reset_edges));
+    if (!presetn) begin
+      p_low_edges++;
+      p_high_edges = 0;
+    end else begin
+      p_high_edges++;
+      p_low_edges = 0;
+    end
+    if (p_low_edges == 2) begin
+      p_in_reset    = 1'b1;
+      p_reset_edges = 0;
+    end
+    if (p_in_reset) p_reset_edges++;
+    if (p_high_edges == 2) p_in_reset = 1'b0;
     if (apb_psel && apb_penable && apb_pready) begin
       apb_done         = 1'b1;
       apb_sampled_data = apb_prdata;
@@ -772,6 +839,22 @@ module fcrsp_sched_tb;
     end
     fail("no free exchange ID found");
     return 0;
+  endfunction
+
+  // A free ID in the bank, or -1 while every ID of the bank is in use.
+  function automatic int free_xid(int bank);
+    int start;
+    int xid;
+    start = int'(rnd() % 32'd256);
+    for (int i = 0; i < 256; i++) begin
+      xid = (((start + i) % 256) << 3) | bank;
+      if (model.life[xid] == X_FREE && model.row_state[xid] == ROW_FREE && !model.half_open[xid] &&
+          !model.opened[xid]) begin
+        model.life[xid] = X_OPENING;
+        return xid;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic void queue_open(int xid, int login, bit fused, longint at1 = 0, longint at2 = 0,
@@ -1074,11 +1157,18 @@ module fcrsp_sched_tb;
     if (id[7:0] < 8'd48 || id[7:0] > 8'd96) fail($sformatf("ID gives LOGINS = %0d, outside 48 to 96", id[7:0]));
     else nlogins = int'(id[7:0]);
     model.logins = nlogins;
-    apb_write(A_CREDIT_INIT, 32'(credit_init));
-    model.credit_init = 16'(credit_init);
-    credit_programmed = 1'b1;
+    credit_init_write(16'(credit_init));
     apb_write(A_RSP_SEQ_ID, 32'(seq_id));
     model.seq_id = seq_id;
+  endtask
+
+  // The write sets the count in a clk cycle that the bench cannot see, so it is
+  // made only while no frame is picked and no R_RDY is on its way.
+  task automatic credit_init_write(bit [15:0] value, bit [11:0] addr = A_CREDIT_INIT);
+    apb_write(addr, 32'(value));
+    model.credit_write(value);
+    credit_programmed = 1'b1;
+    credit_loaded();
   endtask
 
   task automatic check_counters();
@@ -1200,6 +1290,49 @@ module fcrsp_sched_tb;
     if (fair_frames < count_b) fail($sformatf("fairness measured over only %0d frames", fair_frames));
   endtask
 
+  // Four logins of ratio 255, every ID in one bank, opens at full rate while IDs
+  // are free, each completed 3 to 6 cycles after its second beat, and R_RDY 0 to
+  // 4 cycles after each frame. Idle cycles are counted under the no-idle rule.
+  task automatic one_bank_frame_rate(int bank, int span);
+    longint start;
+    longint stop;
+    bit [31:0] frames_before;
+    int x;
+    for (int l = 16; l < 20; l++) program_login(l, 24'h5A0000 + 24'(l), 24'h6B0000 + 24'(l), 1 + (l % 4), 255);
+    credit_init_write(16'h8000);
+    restart_core();
+    rrdy_auto   = 1'b1;
+    rrdy_delay  = 0;
+    rrdy_span   = 4;
+    noidle_on   = 1'b1;
+    idle_tally  = 1'b1;
+    idle_cycles = 0;
+    idle_gaps   = 0;
+    start = cycle;
+    stop  = cycle + longint'(span);
+    frames_before = model.frames;
+    while (cycle < stop) begin
+      if (xo_q.size() < 2) begin
+        x = free_xid(bank);
+        if (x >= 0) begin
+          xid_kind[x] = K_ZERO;
+          queue_open(x, rnd_range(16, 19), 1'b0);
+          complete(x, 0, rnd_range(3, 6));
+        end
+      end
+      @(negedge clk);
+    end
+    wait_quiet();
+    idle_tally = 1'b0;
+    $display("NOTE one bank at full rate, bank %0d: %0d idle cycles in %0d gaps over %0d cycles, %0d frames",
+             bank, idle_cycles, idle_gaps, cycle - start, model.frames - frames_before);
+    if (model.frames - frames_before < 32'(span / 6))
+      fail($sformatf("only %0d frames in %0d cycles with every ID in bank %0d", model.frames - frames_before, span, bank));
+    if (idle_cycles != 0)
+      fail($sformatf("%0d idle cycles in %0d gaps on the MAC link with every ID in bank %0d, while responses were pending and credit was available",
+                     idle_cycles, idle_gaps, bank));
+  endtask
+
   task automatic test_single();
     bring_up(40, 8'h11);
     program_login(1, 24'h010101, 24'hE10001, 1, 255);
@@ -1212,6 +1345,7 @@ module fcrsp_sched_tb;
     single_login_rate(1, K_STATUS, 50);
     single_login_rate(2, K_ZERO, 90);
     single_login_rate(2, K_STATUS, 50);
+    one_bank_frame_rate(6, 3000);
   endtask
 
   // One login picked twice in a row with the credit for both arriving together.
@@ -1565,6 +1699,133 @@ module fcrsp_sched_tb;
     wait_quiet();
   endtask
 
+  // Waits for the frames of the exchanges given. A completion taken less than 3
+  // cycles after its open's second beat may have been dropped, so after 100
+  // cycles without a frame it is completed again. Any other answered completion
+  // without a frame by then was lost, which fails the run. It is then written
+  // off in the model so that the rest of the run is still judged.
+  task automatic settle_exchanges(int given [$], int answered_before, string pattern);
+    int xs [$];
+    bit listed [XIDS];
+    int lost [$];
+    int again [$];
+    int pending;
+    int answered;
+    int guard;
+    string list;
+
+    // an ID can come back and be opened again within the pattern
+    foreach (given[i]) begin
+      if (listed[given[i]]) continue;
+      listed[given[i]] = 1'b1;
+      xs.push_back(given[i]);
+    end
+    wait_inputs_done();
+    guard = 0;
+    forever begin
+      pending = 0;
+      foreach (xs[i]) if (model.life[xs[i]] == X_PENDING || model.life[xs[i]] == X_MAYBE) pending++;
+      if (pending == 0 || (!in_frame && !mac_valid && cycle - last_eof_edge > 100) || guard > 20000) break;
+      @(negedge clk);
+      guard++;
+    end
+
+    answered = cpl_answered - answered_before;
+    foreach (xs[i]) begin
+      if (model.life[xs[i]] == X_PENDING) lost.push_back(xs[i]);
+      else if (model.resolve_maybe(xs[i])) again.push_back(xs[i]);
+    end
+    $display("NOTE %s: %0d exchanges, %0d completions taken 3 or more cycles after the open, %0d raced and dropped",
+             pattern, given.size(), answered, again.size());
+    if (lost.size() != 0) begin
+      list = "";
+      foreach (lost[i])
+        if (i < 8) list = {list, $sformatf(" 0x%03h (+%0d)", lost[i], model.rsp_edge[lost[i]] - model.row_edge[lost[i]])};
+      fail($sformatf("%s: %0d of %0d completions taken 3 or more cycles after their open's second beat made no frame:%s%s",
+                     pattern, lost.size(), answered, list, (lost.size() > 8) ? " ..." : ""));
+      foreach (lost[i]) model.write_off(lost[i]);
+    end
+    foreach (again[i]) complete(again[i]);
+    wait_quiet();
+  endtask
+
+  // Four completions of exchanges opened earlier come one a cycle into the
+  // bank, so that their lookups and responding writes take every slot of the
+  // bank's write queue. Two opens of the same bank follow back to back, the
+  // first while the burst is taken, and the second is completed 2 to 5 cycles
+  // after its second beat. The second open then waits in the open port's
+  // registers while its completion is looked up. The first rounds use 3 cycles,
+  // the first that must be answered, and the rest go through 2 to 5.
+  task automatic opens_behind_opens(int bank, int count);
+    int xs [$];
+    int ys [$];
+    int first;
+    int second;
+    int answered_before;
+    longint at;
+    answered_before = cpl_answered;
+    for (int i = 0; i < 4 * (count + 12); i++) xs.push_back(open_only(rnd_range(0, 15), K_ZERO, bank));
+    foreach (xs[i]) wait_open(xs[i]);
+    for (int i = 0; i < count + 12; i++) begin
+      at = cycle + 6;
+      for (int j = 0; j < 4; j++) complete(xs[4 * i + j], at + longint'(j));
+      first  = open_only(rnd_range(0, 15), K_MIX, bank, at + 2, at + 3);
+      second = open_only(rnd_range(0, 15), K_MIX, bank, at + 4, at + 5);
+      complete(second, 0, (i < count) ? 3 : 2 + (i % 4));
+      complete(first, 0, 6);
+      ys.push_back(first);
+      ys.push_back(second);
+      wait_inputs_done();
+      wait_clk(10);
+    end
+    foreach (xs[i]) ys.push_back(xs[i]);
+    settle_exchanges(ys, answered_before, $sformatf("opens behind a burst in bank %0d", bank));
+  endtask
+
+  // The same mix drawn at random: bursts of 3 to 5 completions, 1 to 3 opens
+  // back to back at an offset of 1 to 3 cycles, each completed 2 to 5 cycles
+  // after its second beat in any order, and pauses of 0 to 12 cycles.
+  task automatic one_bank_random(int bank, int steps);
+    int spare [$];
+    int ys [$];
+    int group [$];
+    int burst;
+    int offset;
+    int answered_before;
+    longint at;
+    answered_before = cpl_answered;
+    for (int i = 0; i < steps; i++) begin
+      if (spare.size() < 5) begin
+        for (int j = 0; j < 16; j++) spare.push_back(open_only(rnd_range(0, 15), K_ZERO, bank));
+        foreach (spare[j]) wait_open(spare[j]);
+      end
+      at     = cycle + 6;
+      burst  = rnd_range(3, 5);
+      offset = rnd_range(1, 3);
+      for (int j = 0; j < burst; j++) begin
+        complete(spare[0], at + longint'(j));
+        ys.push_back(spare.pop_front());
+      end
+      group.delete();
+      for (int j = rnd_range(1, 3); j > 0; j--) begin
+        group.push_back(open_only(rnd_range(0, 15), K_MIX, bank, at + longint'(offset), at + longint'(offset) + 1));
+        offset += 2;
+      end
+      group.shuffle();
+      foreach (group[j]) begin
+        complete(group[j], 0, rnd_range(2, 5));
+        ys.push_back(group[j]);
+      end
+      wait_inputs_done();
+      wait_clk(rnd_range(0, 12));
+    end
+    foreach (spare[i]) begin
+      complete(spare[i]);
+      ys.push_back(spare[i]);
+    end
+    settle_exchanges(ys, answered_before, $sformatf("random traffic in bank %0d", bank));
+  endtask
+
   bit background_apb = 1'b0;
 
   task automatic test_banks();
@@ -1609,6 +1870,11 @@ module fcrsp_sched_tb;
       end
     join
     if (lat_n < 50) fail($sformatf("only %0d idle latency samples in the bank run", lat_n));
+
+    // opens waiting in the open port while completions of their IDs arrive
+    opens_behind_opens(0, 40);
+    one_bank_random(5, 50);
+    one_bank_random(2, 50);
   endtask
 
   task automatic test_errors();
@@ -1658,18 +1924,21 @@ module fcrsp_sched_tb;
     complete(y);
     wait_quiet();
 
-    // logins at or above LOGINS
+    // logins at or above LOGINS, each on an ID of its own, since a dropped
+    // completion leaves its ID open and the command receiver opens only free IDs
     z = alloc_xid(-1);
     xid_kind[z] = K_ZERO;
     queue_open(z, nlogins, 1'b0);
     complete(z);
     wait_quiet();
-    model.life[z] = X_OPENING;
+    z = alloc_xid(-1);
+    xid_kind[z] = K_ZERO;
     queue_open(z, 127, 1'b0);
     complete(z);
     wait_inputs_done();
     wait_clk(30);
-    model.life[z] = X_OPENING;
+    z = alloc_xid(-1);
+    xid_kind[z] = K_ZERO;
     queue_open(z, 3, 1'b0);
     complete(z);
     wait_quiet();
@@ -1694,22 +1963,28 @@ module fcrsp_sched_tb;
       end
     end
 
-    // a reopen while the response is queued, whose frame keeps the first open
-    mac_mode = R_LOW;
-    x = exchange(4, K_STATUS);
-    wait_inputs_done();
-    wait_clk(20);
-    queue_open(x, 5, 1'b1);
-    wait_inputs_done();
-    wait_clk(10);
-    mac_mode = R_HIGH;
-    wait_quiet();
-    queue_cpl(16'(x), make_entry(K_ZERO), -1, 0, cycle + 3);
-    wait_quiet();
-
     check_counters();
     if (model.drop_state < 10 || model.drop_id != 4)
       fail($sformatf("error run dropped %0d by state and %0d by ID", model.drop_state, model.drop_id));
+  endtask
+
+  // With no R_RDY, exactly the credit's worth of the exchanges given is sent.
+  // The rest go after one R_RDY each.
+  task automatic credit_limited(int count, int credit, string when);
+    bit [31:0] frames_before;
+    rrdy_auto = 1'b0;
+    frames_before = model.frames;
+    for (int i = 0; i < count; i++) void'(exchange(i % 4, K_ZERO));
+    wait_inputs_done();
+    wait_clk(60);
+    if (model.frames - frames_before > 32'(credit))
+      fail($sformatf("%0d frames sent %s on a credit of %0d with no R_RDY", model.frames - frames_before, when, credit));
+    else if (model.frames - frames_before < 32'(credit))
+      fail($sformatf("only %0d frames sent %s on a credit of %0d", model.frames - frames_before, when, credit));
+    apb_check(A_CREDIT, 32'(model.credit), 32'hFFFF, $sformatf("CREDIT %s, once %0d frames were sent", when, model.frames - frames_before));
+    give_rrdy(count - credit);
+    wait_quiet();
+    apb_check(A_CREDIT, 32'(model.credit), 32'hFFFF, $sformatf("CREDIT %s, once all frames were sent", when));
   endtask
 
   task automatic test_apb();
@@ -1717,11 +1992,19 @@ module fcrsp_sched_tb;
     bit [63:0] fresh;
     bit [11:0] unlisted [4];
     unlisted = '{12'h024, 12'h028, 12'h400, 12'h7FC};
-    bring_up(32, 8'hA5);
+
+    // power-up sequence with no second core reset
+    wait_core_up();
+    apb_check(A_STATUS, 32'h1, 32'h1, "STATUS after power-up");
+    bring_up(2, 8'hA5);
     for (int l = 0; l < 4; l++) begin
       program_login(l, 24'h110000 + 24'(l), 24'h220000 + 24'(l), 2 + l, 4);
       ctx1_write(l, {32'hA550_0000 + 32'(l), 32'h0F0F_0000 + 32'(l)});
     end
+    credit_limited(3, 2, "after power-up");
+    credit_init_write(16'd32);
+    apb_check(A_CREDIT, 32'd32, 32'hFFFF, "CREDIT after CREDIT_INIT was written again");
+
     restart_core();
     rrdy_auto  = 1'b1;
     rrdy_delay = 8;
@@ -1745,8 +2028,7 @@ module fcrsp_sched_tb;
 
     // byte address bits [1:0] are ignored
     apb_check(12'h003, id, 32'hFFFF_FFFF, "ID at 0x003");
-    apb_write(12'h005, 32'd33);
-    model.credit_init = 16'd33;
+    credit_init_write(16'd33, 12'h005);
     apb_check(A_CREDIT_INIT, 32'd33, 32'hFFFF, "CREDIT_INIT written at 0x005");
 
     // read-only registers
@@ -1758,7 +2040,7 @@ module fcrsp_sched_tb;
     apb_write_refused(A_FRAMES, 32'h77);
     apb_write_refused(A_ERSPS, 32'h88);
     apb_check(A_ID, id, 32'hFFFF_FFFF, "ID after a write");
-    apb_check(A_CREDIT, 32'd32, 32'hFFFF, "CREDIT after a write");
+    apb_check(A_CREDIT, 32'(model.credit), 32'hFFFF, "CREDIT after writes to CREDIT_INIT and CREDIT");
     apb_check(A_DROP_STATE, 32'h0, 32'hFFFF, "DROP_STATE after a write");
     apb_check(A_FRAMES, 32'h0, 32'hFFFF_FFFF, "FRAMES after a write");
 
@@ -1809,9 +2091,17 @@ module fcrsp_sched_tb;
     wait_quiet();
     check_counters();
 
+    // CREDIT_INIT written in operation sets the count, RSP_SEQ_ID leaves it
+    rrdy_auto = 1'b0;
+    wait_quiet();
+    apb_write(A_RSP_SEQ_ID, 32'hA5);
+    apb_check(A_CREDIT, 32'(model.credit), 32'hFFFF, "CREDIT after a write of RSP_SEQ_ID");
+    credit_init_write(16'd3);
+    apb_check(A_CREDIT, 32'd3, 32'hFFFF, "CREDIT after a write of CREDIT_INIT in operation");
+    credit_limited(5, 3, "after CREDIT_INIT was written in operation");
+
     // credit saturation, and kept registers across a core reset
-    apb_write(A_CREDIT_INIT, 32'h0000_FFFD);
-    model.credit_init = 16'hFFFD;
+    credit_init_write(16'hFFFD);
     restart_core();
     apb_check(A_CREDIT, 32'hFFFD, 32'hFFFF, "CREDIT loaded from CREDIT_INIT");
     apb_check(A_RSP_SEQ_ID, 32'hA5, 32'hFF, "RSP_SEQ_ID after a core reset");
@@ -1895,6 +2185,34 @@ module fcrsp_sched_tb;
     wait_quiet(3000);
     if (model.returned != 13)
       fail($sformatf("%0d IDs returned in bank %0d after the core reset, expected 13", model.returned, bank));
+  endtask
+
+  // rst_n falls in beat 1 of a frame while returned IDs wait on xc_xid.
+  // xc_ready is held low until then, so that the IDs queue, and raised with the
+  // pin, so that any ID offered after the reset took effect would transfer.
+  task automatic reset_with_ids_waiting();
+    bit [31:0] frames_before;
+    int guard;
+    xc_mode = R_LOW;
+    frames_before = model.frames;
+    for (int i = 0; i < 20; i++) void'(exchange(rnd_range(0, 9), K_MIX));
+    guard = 0;
+    while (!(model.frames - frames_before >= 5 && in_frame && beat_index == 1) && guard < 3000) begin
+      @(negedge clk);
+      guard++;
+    end
+    rst_n   = 1'b0;
+    xc_mode = R_HIGH;
+    wait_clk(3);
+    if (!effect_in_frame || !effect_xc_valid)
+      fail($sformatf("the core reset took effect with frame in progress %0b and xc_valid %0b, both wanted",
+                     effect_in_frame, effect_xc_valid));
+    wait_clk(5);
+    rst_n = 1'b1;
+    wait_core_up();
+    wait_clk(4);
+    for (int i = 0; i < 8; i++) void'(exchange(rnd_range(0, 9), K_MIX));
+    wait_quiet();
   endtask
 
   task automatic test_core_reset();
@@ -2018,6 +2336,41 @@ module fcrsp_sched_tb;
     // a core reset with writes waiting in each bank
     for (int b = 0; b < 8; b++)
       for (int k = 0; k < 2; k++) reset_in_bank_burst(b, 5 + 4 * k + b % 3);
+
+    reset_with_ids_waiting();
+  endtask
+
+  // presetn falls 0 to 11 pclk cycles into a read of a core register, so that
+  // in one of them the core's answer reaches the APB side at the edge at which
+  // the APB reset takes effect. apb_pready is watched at every pclk edge.
+  task automatic apb_reset_in_core_read();
+    bit [31:0] rdata;
+    bit err;
+    int waits;
+    bit aborted;
+    int last_cut;
+    last_cut = -1;
+    for (int k = 0; k <= 11; k++) begin
+      fork
+        apb_access(1'b0, A_CREDIT_INIT, 32'h0, rdata, err, waits, aborted);
+        begin
+          repeat (k + 1) @(negedge pclk);
+          presetn   = 1'b0;
+          apb_abort = 1'b1;
+          repeat (3) @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      apb_abort = 1'b0;
+      $display("NOTE APB reset %0d cycles into a read: %s", k, aborted ? "cut" : "completed");
+      if (aborted) last_cut = k;
+      else if (err || rdata[15:0] != 16'd32)
+        fail($sformatf("read of CREDIT_INIT completed before an APB reset %0d cycles in with %08h, pslverr %0b", k, rdata, err));
+      @(negedge pclk);
+      apb_check(A_CREDIT_INIT, 32'd32, 32'hFFFF, $sformatf("CREDIT_INIT after an APB reset %0d cycles into a read", k));
+    end
+    $display("NOTE reads cut by an APB reset up to %0d pclk cycles in", last_cut);
+    if (last_cut < 0 || last_cut == 11) fail("the APB reset sweep did not cross the end of the read");
   endtask
 
   task automatic test_apb_reset();
@@ -2072,6 +2425,7 @@ module fcrsp_sched_tb;
         end
         apb_check(A_CREDIT_INIT, 32'd32, 32'hFFFF, "CREDIT_INIT after APB resets");
         apb_check(A_RSP_SEQ_ID, 32'h21, 32'hFF, "RSP_SEQ_ID after APB resets");
+        apb_reset_in_core_read();
         background = 1'b0;
       end
     join
@@ -2190,6 +2544,24 @@ module fcrsp_sched_tb;
       if (xo_q.size() > 40) wait_clk(20);
     end
     wait_quiet();
+
+    // the completion entry in NVMe byte order, on a status field of 2
+    xid = alloc_xid(-1);
+    xid_kind[xid] = K_STATUS;
+    queue_open(xid, 1, 1'b0);
+    queue_cpl(16'(xid), {32'h0004_ABCD, 32'h0001_0002, 32'hFFFF_FFFF, 32'h1122_3344}, xid, 3);
+    watch_xid  = xid;
+    watch_done = 1'b0;
+    wait_quiet();
+    if (!watch_done) begin
+      fail($sformatf("no frame for exchange 0x%0h with the byte order example", xid));
+    end else begin
+      if (watch_beat[5] != 64'h4433_2211_0000_0000)
+        fail($sformatf("ERSP beat 5 is %016h, expected 4433221100000000 for DW0 = 11223344", watch_beat[5]));
+      if (watch_beat[6] != 64'h0200_0100_CDAB_0400)
+        fail($sformatf("ERSP beat 6 is %016h, expected 02000100cdab0400 for DW2 = 00010002, DW3 = 0004abcd", watch_beat[6]));
+    end
+    watch_xid = -1;
     if (model.rsn_next[0] != 32'd11) fail($sformatf("login 0 sent %0d ERSPs at ratio 1, expected 10", model.rsn_next[0] - 1));
     if (model.rsn_next[3] != 32'd2) fail($sformatf("login 3 sent %0d ERSPs at ratio 255, expected 1", model.rsn_next[3] - 1));
   endtask
@@ -2216,6 +2588,8 @@ module fcrsp_sched_tb;
     for (int i = 0; i < XIDS; i++) sof_at[i] = 0;
     for (int i = 0; i < 8; i++) rrdy_hist[i] = 0;
     for (int i = 0; i < 3; i++) head_beat[i] = '0;
+    for (int i = 0; i < 7; i++) frame_beat[i] = '0;
+    for (int i = 0; i < 7; i++) watch_beat[i] = '0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");

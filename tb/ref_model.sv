@@ -32,6 +32,11 @@ package fcrsp_ref_pkg;
     return {8'h07, ctx0[23:0], 8'h00, ctx0[47:24]};
   endfunction
 
+  // The completion entry keeps NVMe byte order, so byte 0 of a dword goes first.
+  function automatic bit [31:0] nvme_order(bit [31:0] dword);
+    return {dword[7:0], dword[15:8], dword[23:16], dword[31:24]};
+  endfunction
+
   class fcrsp_model;
 
     int logins;
@@ -54,8 +59,8 @@ package fcrsp_ref_pkg;
     bit [21:0] row_bytes [XIDS];
     longint    row_edge  [XIDS];          // edge of the open's second beat
     bit        half_open [XIDS];          // first open beat taken
+    bit        opened    [XIDS];          // opened and not yet returned
     life_t     life      [XIDS];
-    bit        reopened  [XIDS];
 
     // RESPONSES, ONE PER EXCHANGE
     bit [6:0]  rsp_login [XIDS];
@@ -87,11 +92,15 @@ package fcrsp_ref_pkg;
     int        awaiting_id;
     int        returned;
 
+    // IDs owed on xc_xid, in the order of their frames
+    int        id_owed  [$];
+
     // answered responses in acceptance order, cleaned lazily
     int        age_xid  [$];
     longint    age_edge [$];
 
     // expected frame
+    string     order_error;
     bit [63:0] exp_beat [7];
     int        exp_len;
     bit [2:0]  exp_empty;
@@ -108,7 +117,6 @@ package fcrsp_ref_pkg;
         ctx1[l]     = '0;
       end
       for (int x = 0; x < XIDS; x++) begin
-        reopened[x]  = 1'b0;
         rsp_login[x] = '0;
         rsp_ox[x]    = '0;
         rsp_seq[x]   = '0;
@@ -124,6 +132,7 @@ package fcrsp_ref_pkg;
       for (int b = 0; b < 7; b++) exp_beat[b] = '0;
       exp_len   = 0;
       exp_empty = '0;
+      order_error = "";
       core_reset();
     endfunction
 
@@ -140,8 +149,8 @@ package fcrsp_ref_pkg;
         row_bytes[x] = '0;
         row_edge[x]  = 0;
         half_open[x] = 1'b0;
+        opened[x]    = 1'b0;
         life[x]      = X_FREE;
-        reopened[x]  = 1'b0;
       end
       for (int l = 0; l < MAX_LOGINS; l++) begin
         ratio_count[l] = 0;
@@ -162,6 +171,7 @@ package fcrsp_ref_pkg;
       returned    = 0;
       age_xid.delete();
       age_edge.delete();
+      id_owed.delete();
     endfunction
 
     function void sweep_done();
@@ -200,9 +210,20 @@ package fcrsp_ref_pkg;
       credit--;
     endfunction
 
+    // Every write of CREDIT_INIT also sets the count.
+    function void credit_write(bit [15:0] value);
+      credit_init  = value;
+      credit       = int'(value);
+      credit_known = 1'b1;
+    endfunction
+
     // EXCHANGE OPEN
-    function void open_first(int xid);
+    // The command receiver opens only free IDs, so an open of any other is a bench fault.
+    function string open_first(int xid);
       half_open[xid] = 1'b1;
+      if (opened[xid])
+        return $sformatf("bench opened exchange 0x%0h again before its ID was returned", xid);
+      return "";
     endfunction
 
     function string open_second(int xid, bit [6:0] login, bit [15:0] ox, bit [15:0] seq,
@@ -217,10 +238,7 @@ package fcrsp_ref_pkg;
       row_bytes[xid] = bytes;
       row_edge[xid]  = stamp;
       row_state[xid] = ROW_OPEN;
-      if (life[xid] == X_PENDING || life[xid] == X_ONAIR || life[xid] == X_SENT) begin
-        reopened[xid] = 1'b1;
-        return "";
-      end
+      opened[xid]    = 1'b1;
       if (life[xid] == X_MAYBE) begin
         if (previous == ROW_FREE) return "";
         return $sformatf("bench reopened exchange 0x%0h while its completion raced", xid);
@@ -239,7 +257,7 @@ package fcrsp_ref_pkg;
         return CPL_DROP_ID;
       end
       xid = int'(id);
-      if (row_state[xid] == ROW_OPEN && life[xid] != X_MAYBE && !reopened[xid]) begin
+      if (row_state[xid] == ROW_OPEN && life[xid] != X_MAYBE) begin
         if (int'(row_login[xid]) >= logins) begin
           if (drop_state < 16'hFFFF) drop_state++;
           return CPL_DROP_STATE;
@@ -296,12 +314,33 @@ package fcrsp_ref_pkg;
       return 1'b1;
     endfunction
 
+    // An answered completion that never made a frame has already failed the run.
+    // It is taken as dropped with its row left open, as the design left it, so
+    // that the rest of the run is still judged.
+    function void write_off(int xid);
+      int login;
+      int bank;
+      if (life[xid] != X_PENDING) return;
+      login = rsp_login[xid];
+      bank  = xid % BANKS;
+      if (rsp_order[xid] == bank_sent[login][bank]) bank_sent[login][bank]++;
+      queued[login]--;
+      outstanding--;
+      if (drop_state < 16'hFFFF) drop_state++;
+      rsp_order[xid] = -1;
+      life[xid]      = X_OPEN;
+      row_state[xid] = ROW_OPEN;
+    endfunction
+
     // FRAME IDENTIFIED BY ITS RX_ID
+    // An order fault is left in order_error and the frame is still followed, so
+    // that one lost response fails the run once.
     function string frame_start(int xid);
       int login;
       int bank;
       bit ersp;
       bit [31:0] rsn;
+      order_error = "";
       if (xid < 0 || xid >= XIDS) return $sformatf("frame RX_ID 0x%0h is not an exchange ID", xid);
       if (life[xid] != X_PENDING && life[xid] != X_MAYBE)
         return $sformatf("frame for exchange 0x%0h, which has no response pending", xid);
@@ -317,9 +356,9 @@ package fcrsp_ref_pkg;
         bank  = xid % BANKS;
         queued[login]--;
         if (rsp_order[xid] != bank_sent[login][bank])
-          return $sformatf("exchange 0x%0h of login %0d sent out of order in bank %0d (place %0d, expected %0d)",
-                           xid, login, bank, rsp_order[xid], bank_sent[login][bank]);
-        bank_sent[login][bank]++;
+          order_error = $sformatf("exchange 0x%0h of login %0d sent out of order in bank %0d (place %0d, expected %0d)",
+                                  xid, login, bank, rsp_order[xid], bank_sent[login][bank]);
+        if (rsp_order[xid] >= bank_sent[login][bank]) bank_sent[login][bank] = rsp_order[xid] + 1;
       end
       login = rsp_login[xid];
       ersp  = rsp_forced[xid] || (ratio_count[login] + 1 >= ratio(login));
@@ -342,8 +381,8 @@ package fcrsp_ref_pkg;
       if (ersp) begin
         exp_beat[3] = {16'h0000, 16'h0008, rsn};
         exp_beat[4] = {8'h00, rsp_bytes[xid], 2'b00, 32'h0};
-        exp_beat[5] = {rsp_dw0[xid], 32'h0};
-        exp_beat[6] = {rsp_dw2[xid], rsp_dw3[xid]};
+        exp_beat[5] = {nvme_order(rsp_dw0[xid]), 32'h0};
+        exp_beat[6] = {nvme_order(rsp_dw2[xid]), nvme_order(rsp_dw3[xid])};
         exp_len     = 7;
         exp_empty   = 3'd0;
       end else begin
@@ -375,18 +414,28 @@ package fcrsp_ref_pkg;
       if (rsp_ersp[xid]) ersps = ersps + 32'd1;
       outstanding--;
       awaiting_id++;
+      id_owed.push_back(xid);
     endfunction
 
     // ID RETURNED
     function string id_return(int xid);
+      string msg;
       if (life[xid] != X_SENT)
         return $sformatf("exchange ID 0x%0h returned, but its frame has not been sent (state %s)", xid, life[xid].name());
+      msg = "";
+      if (id_owed[0] != xid)
+        msg = $sformatf("exchange ID 0x%0h returned before 0x%0h, whose frame ended first", xid, id_owed[0]);
+      for (int i = 0; i < id_owed.size(); i++)
+        if (id_owed[i] == xid) begin
+          id_owed.delete(i);
+          break;
+        end
       life[xid] = X_FREE;
       row_state[xid] = ROW_FREE;
-      reopened[xid] = 1'b0;
+      opened[xid] = 1'b0;
       awaiting_id--;
       returned++;
-      return "";
+      return msg;
     endfunction
 
     // RESPONSES WAITING
