@@ -30,6 +30,7 @@ module apb_regs #(
   output logic        ctx_req_word,
   output logic [6:0]  ctx_req_row,
   output logic [63:0] ctx_req_wdata,
+  output logic        credit_load,      // CREDIT_INIT written, value in ctx_req_wdata[15:0]
   input  logic        ctx_ack,
   input  logic [63:0] ctx_rdata
 );
@@ -119,18 +120,19 @@ module apb_regs #(
   logic        cross_write;
   logic [63:0] cross_wdata;
   logic [31:0] core_rdata;
+  logic        pready_reg;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       busy        <= 1'b0;
       request     <= 1'b0;
-      apb_pready  <= 1'b0;
+      pready_reg  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
       holding[0]  <= '0;
       holding[1]  <= '0;
     end else begin
-      apb_pready  <= 1'b0;
+      pready_reg  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
 
@@ -138,12 +140,12 @@ module apb_regs #(
         if (!core_running) begin
           busy        <= 1'b0;
           request     <= 1'b0;
-          apb_pready  <= 1'b1;
+          pready_reg  <= 1'b1;
           apb_pslverr <= 1'b1;
         end else if (request && acknowledge_seen) begin
           busy       <= 1'b0;
           request    <= 1'b0;
-          apb_pready <= 1'b1;
+          pready_reg <= 1'b1;
           apb_prdata <= core_rdata;
         end else if (!request && !acknowledge_seen) begin
           request <= 1'b1;
@@ -153,7 +155,7 @@ module apb_regs #(
           busy    <= 1'b1;
           request <= ~acknowledge_seen;
         end else begin
-          apb_pready  <= 1'b1;
+          pready_reg  <= 1'b1;
           apb_pslverr <= error;
           if (id_read && !error) begin
             apb_prdata <= ID_VALUE;
@@ -165,6 +167,10 @@ module apb_regs #(
       end
     end
   end
+
+  // The ready falls with the internal reset itself, since an access could otherwise complete in the
+  // cycle after the reset takes effect.
+  assign apb_pready = pready_reg & presetn;
 
   always_ff @(posedge pclk) begin
     if (!busy && setup && crossing) begin
@@ -268,9 +274,12 @@ module apb_regs #(
   end
 
   // CONTEXT REQUEST
+  logic credit_write;
+
   always_ff @(posedge clk) begin
     if (core_state == CORE_DECODE) begin
       ctx_req_write <= core_write;
+      credit_write  <= core_write & !core_is_context & (core_register == REG_CREDIT_INIT);
       if (core_is_context) begin
         ctx_req_word  <= core_addr[1];
         ctx_req_row   <= core_addr[8:2];
@@ -286,6 +295,8 @@ module apb_regs #(
       end
     end
   end
+
+  assign credit_load = ctx_req_valid & credit_write;
 
   // READ DATA
   always_ff @(posedge clk) begin

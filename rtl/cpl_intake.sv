@@ -19,6 +19,8 @@ module cpl_intake (
   input  logic [10:0]  close_xid,
   output logic         close_ready,
   output logic [7:0]   close_push,
+  input  logic         first_valid,
+  input  logic [10:0]  first_xid,
   input  logic         open_valid,
   input  logic [10:0]  open_xid,
   output logic         open_ready,
@@ -224,6 +226,7 @@ module cpl_intake (
     logic [4:1] stage_hit;
     logic [3:0] queued_hit;
     logic       open_hit;
+    logic       first_hit;
     logic       slot_ok;
 
     assign close_room[b] = used[b] != 3'd4;
@@ -243,11 +246,15 @@ module cpl_intake (
 
     assign open_hit = open_valid & open_bank[b] & (open_xid[10:3] == candidate_row[b]);
 
+    // An open whose second beat waits behind an assembled open is known by its first beat alone, and a
+    // lookup issued past it would read the row before the open is written.
+    assign first_hit = first_valid & (first_xid[2:0] == 3'(b)) & (first_xid[10:3] == candidate_row[b]);
+
     // Counting the presented close and open before their admission gives the same answer sooner.
     assign slot_ok = used[b] + {2'b0, close_valid & close_bank[b]} + {2'b0, open_valid & open_bank[b]} < 3'd4;
 
     assign eligible[b] = core_ready & pool_ok & candidate_valid & ~candidate_stale[b] & ~|stage_hit & ~|queued_hit
-                       & ~open_hit & slot_ok;
+                       & ~open_hit & ~first_hit & slot_ok;
 
     assign lookup_row[8*b +: 8] = candidate_row[b];
   end

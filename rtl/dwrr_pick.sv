@@ -10,6 +10,8 @@ module dwrr_pick #(
   input  logic        core_ready,
   input  logic        mac_rrdy,
   input  logic [15:0] credit_init,
+  input  logic        credit_load,       // CREDIT_INIT written
+  input  logic [15:0] credit_load_value,
   output logic [15:0] credit_now,
 
   // APPEND QUEUE HEAD
@@ -541,11 +543,15 @@ module dwrr_pick #(
   // CREDIT
   // Both candidates are formed ahead of the pick, which selects between
   // them last because it settles late in the cycle.
+  // A write of CREDIT_INIT replaces the count, and the pick and R_RDY of that cycle count against the
+  // written value.
+  logic [15:0] credit_base;
   logic [15:0] credit_hold;
   logic [15:0] credit_taken;
 
-  assign credit_hold = (rrdy_q & (credit != 16'hFFFF)) ? credit + 16'd1 : credit;
-  assign credit_taken = rrdy_q ? credit : credit - 16'd1;
+  assign credit_base = credit_load ? credit_load_value : credit;
+  assign credit_hold = (rrdy_q & (credit_base != 16'hFFFF)) ? credit_base + 16'd1 : credit_base;
+  assign credit_taken = rrdy_q ? credit_base : credit_base - 16'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -82,7 +82,8 @@ module fcrsp_sched #(
   logic [10:0] close_xid;
   logic        close_ready;
   logic [7:0]  close_push;
-  logic        close_done;
+  logic        first_valid;
+  logic [10:0] first_xid;
   logic        open_valid;
   logic [10:0] open_xid;
   logic [63:0] open_data;
@@ -115,6 +116,8 @@ module fcrsp_sched #(
     .close_xid    (close_xid),
     .close_ready  (close_ready),
     .close_push   (close_push),
+    .first_valid  (first_valid),
+    .first_xid    (first_xid),
     .open_valid   (open_valid),
     .open_xid     (open_xid),
     .open_ready   (open_ready),
@@ -139,6 +142,8 @@ module fcrsp_sched #(
     .xo_valid   (xo_valid),
     .xo_ready   (xo_ready),
     .xo_data    (xo_data),
+    .first_valid (first_valid),
+    .first_xid   (first_xid),
     .open_valid (open_valid),
     .open_xid   (open_xid),
     .open_data  (open_data),
@@ -175,7 +180,6 @@ module fcrsp_sched #(
     );
   end
 
-  assign close_done = |bank_close_done;
 
   // BANK RETURN AND LINKER
   logic        return_valid;
@@ -307,6 +311,7 @@ module fcrsp_sched #(
   logic        ctx_req_word;
   logic [6:0]  ctx_req_row;
   logic [63:0] ctx_req_wdata;
+  logic        credit_load;
   logic        ctx_ack;
   logic [63:0] ctx_rdata;
   logic [15:0] credit_init;
@@ -353,6 +358,8 @@ module fcrsp_sched #(
     .core_ready         (core_ready),
     .mac_rrdy           (mac_rrdy),
     .credit_init        (credit_init),
+    .credit_load        (credit_load),
+    .credit_load_value  (ctx_req_wdata[15:0]),
     .credit_now         (credit_now),
     .append_login       (append_login),
     .append_ptr         (append_ptr),
@@ -416,7 +423,7 @@ module fcrsp_sched #(
     .close_valid   (close_valid),
     .close_xid     (close_xid),
     .close_ready   (close_ready),
-    .close_done    (close_done),
+    .close_done    (bank_close_done),
     .xc_valid      (xc_valid),
     .xc_ready      (xc_ready),
     .xc_xid        (xc_xid),
@@ -453,6 +460,7 @@ module fcrsp_sched #(
     .ctx_req_word  (ctx_req_word),
     .ctx_req_row   (ctx_req_row),
     .ctx_req_wdata (ctx_req_wdata),
+    .credit_load   (credit_load),
     .ctx_ack       (ctx_ack),
     .ctx_rdata     (ctx_rdata)
   );

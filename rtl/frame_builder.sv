@@ -38,7 +38,7 @@ module frame_builder #(
   output logic        close_valid,
   output logic [10:0] close_xid,
   input  logic        close_ready,
-  input  logic        close_done,
+  input  logic [7:0]  close_done,      // by bank
 
   // ID RETURN
   output logic        xc_valid,
@@ -192,6 +192,7 @@ module frame_builder #(
   // NEXT BEAT
   // The beat after the one on the link is formed from registers alone, so
   // that mac_ready only enables the output registers.
+  logic        out_valid;
   logic [2:0]  out_beat;
   logic        advance;
   logic        continuing;
@@ -206,9 +207,9 @@ module frame_builder #(
   logic [63:0] next_data;
   logic [1:0]  wait_count;
 
-  assign advance = mac_ready | !mac_valid;
-  assign continuing = mac_valid & !mac_eof;
-  assign ending = mac_valid & mac_eof;
+  assign advance = mac_ready | !out_valid;
+  assign continuing = out_valid & !mac_eof;
+  assign ending = out_valid & mac_eof;
   assign frame_end = mac_ready & ending;
 
   // While two closes wait to be sent no frame starts. The close of a frame
@@ -221,6 +222,11 @@ module frame_builder #(
   assign next_ersp = slot_ersp[next_slot];
   assign next_last = next_beat == (next_ersp ? 3'd6 : 3'd4);
 
+  // The completion queue entry keeps NVMe byte order, unlike the IU header.
+  function automatic logic [31:0] little_endian(input logic [31:0] dword);
+    return {dword[7:0], dword[15:8], dword[23:16], dword[31:24]};
+  endfunction
+
   always_comb begin
     case (next_beat)
       3'd0:    next_data = {8'h07, slot_ctx[next_slot][23:0], 8'h00, slot_ctx[next_slot][47:24]};
@@ -228,8 +234,8 @@ module frame_builder #(
       3'd2:    next_data = {slot_ox_id[next_slot], 5'd0, slot_xid[next_slot], 32'd0};
       3'd3:    next_data = next_ersp ? {32'h0000_0008, slot_rsn[next_slot]} : 64'd0;
       3'd4:    next_data = next_ersp ? {8'd0, slot_data_b[next_slot][53:32], 34'd0} : 64'd0;
-      3'd5:    next_data = {slot_data_a[next_slot][31:0], 32'd0};
-      default: next_data = {slot_data_a[next_slot][63:32], slot_data_b[next_slot][31:0]};
+      3'd5:    next_data = {little_endian(slot_data_a[next_slot][31:0]), 32'd0};
+      default: next_data = {little_endian(slot_data_a[next_slot][63:32]), little_endian(slot_data_b[next_slot][31:0])};
     endcase
   end
 
@@ -245,13 +251,13 @@ module frame_builder #(
 
   always_ff @(posedge mac_clk) begin
     if (!rst_n) begin
-      mac_valid <= 1'b0;
+      out_valid <= 1'b0;
       mac_sof <= 1'b0;
       mac_eof <= 1'b0;
       mac_empty <= '0;
       out_beat <= '0;
     end else begin
-      mac_valid <= next_valid;
+      out_valid <= next_valid;
       mac_sof <= next_valid & (next_beat == 3'd0);
       mac_eof <= next_valid & next_last;
       mac_empty <= (next_valid & next_last & !next_ersp) ? 3'd4 : 3'd0;
@@ -332,28 +338,63 @@ module frame_builder #(
   end
 
   // CLOSE QUEUE
-  // One close is outstanding at a time. It is sent only while the return
-  // queue has room for its ID.
+  // Closes go to the banks without waiting for the earlier ones to be written, up to four at a time. Each
+  // bank writes its closes in order, so a bank's done belongs to its oldest close not yet done, and IDs
+  // are returned in frame order.
   logic [10:0] wait_xid [2];
   logic        wait_read;
   logic        wait_write;
   logic        close_take;
-  logic        outstanding;
-  logic [10:0] outstanding_xid;
+  logic [10:0] sent_xid [4];
+  logic [3:0]  sent_done;
+  logic [3:0]  done_next;
+  logic [7:0]  done_claimed;
+  logic [1:0]  sent_head;
+  logic [1:0]  sent_tail;
+  logic [2:0]  sent_count;
+  logic        retire;
+  logic [10:0] retire_xid;
   logic [2:0]  return_count;
+  logic        return_valid;
+  logic [3:0]  return_held;
   logic        return_room;
 
-  assign return_room = !(xc_valid & (return_count == 3'd7));
-  assign close_valid = (wait_count != 2'd0) & !outstanding & return_room;
+  assign return_held = {1'b0, return_count} + {3'd0, return_valid} + {1'b0, sent_count};
+  assign return_room = return_held < 4'd8;
+  assign close_valid = (wait_count != 2'd0) & (sent_count != 3'd4) & return_room;
   assign close_xid = wait_xid[wait_read];
   assign close_take = close_valid & close_ready;
+
+  always_comb begin
+    done_next = sent_done;
+    done_claimed = '0;
+    for (int age = 0; age < 4; age++) begin
+      logic [1:0] slot;
+      logic [2:0] bank;
+
+      slot = sent_head + 2'(age);
+      bank = sent_xid[slot][2:0];
+      if (3'(age) < sent_count && !sent_done[slot]) begin
+        if (close_done[bank] && !done_claimed[bank]) begin
+          done_next[slot] = 1'b1;
+        end
+        done_claimed[bank] = 1'b1;
+      end
+    end
+  end
+
+  assign retire = (sent_count != 3'd0) & done_next[sent_head];
+  assign retire_xid = sent_xid[sent_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
       wait_read <= 1'b0;
       wait_write <= 1'b0;
-      outstanding <= 1'b0;
+      sent_done <= '0;
+      sent_head <= '0;
+      sent_tail <= '0;
+      sent_count <= '0;
     end else begin
       wait_count <= wait_count + {1'b0, frame_end} - {1'b0, close_take};
       if (frame_end) begin
@@ -361,9 +402,16 @@ module frame_builder #(
       end
       if (close_take) begin
         wait_read <= !wait_read;
-        outstanding <= 1'b1;
-      end else if (close_done) begin
-        outstanding <= 1'b0;
+        sent_tail <= sent_tail + 2'd1;
+      end
+      if (retire) begin
+        sent_head <= sent_head + 2'd1;
+      end
+      sent_count <= sent_count + {2'd0, close_take} - {2'd0, retire};
+
+      sent_done <= done_next;
+      if (retire) begin
+        sent_done[sent_head] <= 1'b0;
       end
     end
   end
@@ -373,7 +421,7 @@ module frame_builder #(
       wait_xid[wait_write] <= slot_xid[head];
     end
     if (close_take) begin
-      outstanding_xid <= close_xid;
+      sent_xid[sent_tail] <= close_xid;
     end
   end
 
@@ -387,20 +435,20 @@ module frame_builder #(
   logic        return_pop;
   logic        return_push;
 
-  assign out_load = xc_ready | !xc_valid;
+  assign out_load = xc_ready | !return_valid;
   assign return_nonempty = (return_count != 3'd0);
   assign return_pop = out_load & return_nonempty;
-  assign return_push = close_done & !(out_load & !return_nonempty);
+  assign return_push = retire & !(out_load & !return_nonempty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xc_valid <= 1'b0;
+      return_valid <= 1'b0;
       return_count <= '0;
       return_read <= '0;
       return_write <= '0;
     end else begin
       if (out_load) begin
-        xc_valid <= return_nonempty | close_done;
+        return_valid <= return_nonempty | retire;
       end
       return_count <= return_count + {2'd0, return_push} - {2'd0, return_pop};
       if (return_pop) begin
@@ -412,12 +460,17 @@ module frame_builder #(
     end
   end
 
+  // The valid outputs fall with the internal reset itself, because a transfer in the cycle the reset takes
+  // effect would be lost.
+  assign xc_valid = return_valid & rst_n;
+  assign mac_valid = out_valid & rst_n;
+
   always_ff @(posedge clk) begin
     if (out_load) begin
-      xc_xid <= return_nonempty ? return_xid[return_read] : outstanding_xid;
+      xc_xid <= return_nonempty ? return_xid[return_read] : retire_xid;
     end
     if (return_push) begin
-      return_xid[return_write] <= outstanding_xid;
+      return_xid[return_write] <= retire_xid;
     end
   end
 
@@ -427,7 +480,7 @@ module frame_builder #(
       slot_overflow: assert (!(pick_valid && slot_used[write_slot]));
       capture_slot_state: assert (!(capture_valid && (!slot_used[capture_slot] || slot_ready[capture_slot])));
       close_overflow: assert (!(frame_end && wait_count == 2'd2 && !close_take));
-      close_done_unexpected: assert (!(close_done && !outstanding));
+      close_done_unexpected: assert ((close_done & ~done_claimed) == '0);
       return_overflow: assert (!(return_push && return_count == 3'd7));
     end
   end

@@ -9,6 +9,8 @@ module xo_port (
   output logic        xo_ready,
   input  logic [63:0] xo_data,
 
+  output logic        first_valid,     // first beat of the next open captured
+  output logic [10:0] first_xid,
   output logic        open_valid,
   output logic [10:0] open_xid,
   output logic [63:0] open_data,       // the whole exchange row, state open
@@ -131,6 +133,9 @@ module xo_port (
   always_ff @(posedge first_clk) begin
     first <= front;
   end
+
+  assign first_valid = have_first;
+  assign first_xid   = first[10:0];
 
   clock_gate u_cg_open (
     .clk         (clk),
