@@ -8,8 +8,9 @@ same views, so everything below holds for each instance, and the chip
 provides it four times: four sets of clocks and resets, four MAC and command
 receiver hookups, 64 scan chains and four sets of bumps.
 
-Neither stepping is signed off at the time of writing. The figures below name
-the run they come from, and every timing and power figure rests on the
+The signed-off layouts of both steppings, and the RTL they were built from,
+are those recorded in the README, which gives the status. The figures below
+name the run they come from, and every timing and power figure rests on the
 typical-only SRAM views and is an estimate.
 
 Outline and pins
@@ -57,6 +58,8 @@ Clocks and resets
   as the end of every open exchange and reopen none of them until
   ``cpl_ready`` and ``xo_ready`` are high again. The block returns no ID for an
   exchange that the reset ended.
+* The command receiver opens an ID only while it is free: not opened since the
+  core reset, or returned on ``xc_xid`` since its last open.
 * A core reset cuts a frame in progress with no ``mac_eof``. The MAC must
   discard a partial frame and treat the reset as the end of the link's
   buffer-to-buffer credit, recovering it by the link's own rules. After the
@@ -69,11 +72,13 @@ Clocks and resets
 Software
 --------
 
-* After power-up, before the first exchange is opened, software writes
-  ``CREDIT_INIT``, ``RSP_SEQ_ID`` and the context of every login that will be
-  used, in each of the four instances. These values live in the login context
-  macros and survive a core reset, after which the block reloads them by
-  itself.
+* After power-up, once both resets have ended and ``STATUS[0]`` is set, and
+  before the first exchange is opened, software writes ``CREDIT_INIT``,
+  ``RSP_SEQ_ID`` and the context of every login that will be used, in each of
+  the four instances. The write of ``CREDIT_INIT`` also loads the credit
+  count, so the link starts with the programmed credit and no second core
+  reset is needed. These values live in the login context macros and survive
+  a core reset, after which the block reloads them by itself.
 * Context words are written low half first, then high half. The high-half
   write commits the whole word.
 * While the core is in reset every APB access completes with
@@ -168,7 +173,7 @@ specification's limit of 3% per rail, at the bench workload's power with
 21.6 um the drop was 2.96% on VSS (20.7 mV at exchange bank 0) and 2.61% on
 VDD (18.3 mV at bank 7), at the macros at both ends of the row. The present
 grid, with both layers every 10.8 um, gave 2.35% and 2.06% on the r6
-placement (an estimate); it has not been through a sign-off run yet.
+placement (an estimate).
 
 On r6 sign-off the bench workload drew 77.7 mW at TT, of which 64.1 mW was in
 the 16 macros. The chip must therefore:

@@ -32,7 +32,8 @@ Both resets are synchronized inside the block, so each takes effect and is
 released at a clock edge of its own domain. A reset takes effect at the second
 rising edge of its clock after the pin falls, and ends at the second rising
 edge after the pin rises. Both clocks must run while their reset is asserted.
-With ``test_mode`` high the pins drive the internal resets directly.
+``pclk`` may stop between APB accesses, also during a core reset. With
+``test_mode`` high the pins drive the internal resets directly.
 
 MAC stream and R_RDY (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -51,8 +52,9 @@ Port            Dir   Width  Function
 
 ``mac_valid``, ``mac_data``, ``mac_sof``, ``mac_eof`` and ``mac_empty`` come
 from registers and hold while ``mac_valid`` is high and ``mac_ready`` is low.
+``mac_valid`` stays high from the ``mac_sof`` beat to the ``mac_eof`` beat.
 Frames follow each other with no idle cycle while responses are pending,
-credit is available and ``mac_ready`` is high.
+credit is available and ``mac_ready`` and ``xc_ready`` are high.
 
 Completions (south edge, centre)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -111,7 +113,10 @@ Port            Dir   Width  Function
 =============== ===== ====== ==========================================================
 
 ``xc_valid`` and ``xc_xid`` come from registers and hold while ``xc_ready`` is
-low. IDs come out in the order their close writes were performed.
+low. IDs come out in the order of their frames, each after its close write
+has been performed. If ``xc_ready`` is held low from a time at which no ID
+waits in the block, at most ten frames end before it rises again, and exactly
+ten when enough responses are pending.
 
 APB (west edge)
 ~~~~~~~~~~~~~~~
@@ -131,22 +136,23 @@ Port                Dir   Width  Function
 
 The slave follows APB4 without ``pprot`` and ``pstrb``. An access to a core
 register or to the login context crosses to ``clk`` and back, so it takes
-about eight ``pclk`` cycles. ``apb_pready`` is low while ``presetn`` is
-asserted.
+about eight ``pclk`` cycles. ``apb_pready`` is low from the ``pclk`` edge at
+which the APB reset takes effect until the reset ends.
 
 Registers
 ---------
 
-Every register is 32 bits. Unlisted addresses, and login context addresses of
-a login at or above ``LOGINS``, complete with ``apb_pslverr`` and read 0.
-Writes to read-only registers complete with ``apb_pslverr`` and change
-nothing.
+Every register is 32 bits. Bits outside the listed fields are ignored on
+write and read as 0. Unlisted addresses, and context addresses of a login at
+or above ``LOGINS``, complete with ``apb_pslverr``, read 0 and change nothing,
+the holding registers included. Writes to read-only registers complete with
+``apb_pslverr`` and change nothing.
 
 =========== ================= ==== ============ ==================================================
 Address     Name              Type Reset        Fields
 =========== ================= ==== ============ ==================================================
 0x000       ``ID``            RO   see fields   ``[31:16]`` 0x5253, ``[15:8]`` version 0x01, ``[7:0]`` ``LOGINS``
-0x004       ``CREDIT_INIT``   RW   kept         ``[15:0]`` buffer-to-buffer credit loaded after a core reset; 0 refused
+0x004       ``CREDIT_INIT``   RW   kept         ``[15:0]`` buffer-to-buffer credit (see Credit); 0 refused
 0x008       ``RSP_SEQ_ID``    RW   kept         ``[7:0]`` SEQ_ID of every response frame
 0x00C       ``STATUS``        RO   0            ``[0]`` core ready (sweep done)
 0x010       ``CREDIT``        RO   0            ``[15:0]`` credit count now
@@ -172,8 +178,9 @@ Context word writes
 A login context word is 64 bits and the macros have no write mask. A write to
 ``CTX0_LO`` or ``CTX1_LO`` only loads a holding register in the APB domain
 (one for each word). A write to ``CTX0_HI`` or ``CTX1_HI`` writes the whole
-word, with its low half from the holding register. An APB reset clears the
-holding registers to 0.
+word, with its low half from the holding register. A holding register keeps
+its value until the next low-half write to it or an APB reset, which clears
+it to 0.
 
 A write to ``CTX0_HI`` with a weight of 0 or a ratio of 0 completes with
 ``apb_pslverr`` and writes nothing. A weight is 1 to 255 and a ratio 1 to
@@ -188,8 +195,12 @@ Accesses around resets
 
 * While the core is in reset, as seen through a synchronizer in the APB
   domain, every access completes in its second cycle with ``apb_pslverr``,
-  ``apb_prdata`` = 0 and no effect. An access waiting for the core when the
-  core enters reset completes the same way.
+  ``apb_prdata`` = 0 and no effect.
+* An access waiting for the core when the core enters reset ends with
+  ``apb_pslverr`` and ``apb_prdata`` = 0 once the APB side sees the reset, and
+  a write may already have taken effect. A core reset shorter than two
+  ``pclk`` periods may pass unseen by the APB side. An access waiting for the
+  core then completes normally after the sweep.
 * During the core's reset sweep an access waits until the sweep is done.
 * An APB reset in the middle of an access ends that access on the APB side.
   A write that the core has already seen completes in the core in full, with
@@ -225,11 +236,16 @@ Beat Bits        Content
 3    ``[31:0]``  ERSP: response sequence number (RSN)
 4    ``[63:32]`` ERSP: transferred data length in bytes, bytes moved ``[23:2]`` with ``[1:0]`` and ``[31:24]`` zero
 4    ``[31:0]``  ERSP: reserved, 0
-5    ``[63:32]`` ERSP: completion DW0
+5    ``[63:32]`` ERSP: completion DW0 in NVMe (little-endian) byte order
 5    ``[31:0]``  ERSP: completion DW1, sent as 0
-6    ``[63:32]`` ERSP: completion DW2
-6    ``[31:0]``  ERSP: completion DW3 as received
+6    ``[63:32]`` ERSP: completion DW2 in NVMe byte order
+6    ``[31:0]``  ERSP: completion DW3 as received, in NVMe byte order
 ==== =========== =================================================================
+
+Byte 0 of each completion dword is therefore sent first, while the header
+fields are sent most significant byte first. For example DW0 = 0x11223344,
+DW2 = 0x00010002 and DW3 = 0x0004ABCD give beat 5 = 0x4433221100000000 and
+beat 6 = 0x02000100CDAB0400.
 
 The RSN of a login's first ERSP after a core reset is 1, and each later ERSP of
 that login carries the previous RSN plus 1, modulo 2^32, in the order of the
@@ -251,6 +267,10 @@ A completion is accepted and then, in order:
    field is nonzero, if the open was fused, or if the login's ratio count plus
    1 reaches the login's ratio. Otherwise it is a zero FCP_RSP. The ratio
    count is the number of zero FCP_RSPs appended since the login's last ERSP.
+   Only these three conditions are applied, not the further ones of FC-NVMe
+   (DW0 or DW1 nonzero, a submission queue 90% full, a transferred length
+   other than the command's). A login whose completions need them is given a
+   ratio of 1.
 4. The scheduler sends the login's responses in list order.
 5. After the frame's last beat, the row is written free, and then the
    exchange ID is returned on ``xc_xid``.
@@ -288,11 +308,15 @@ weights, within one quantum for each login.
 Credit
 ~~~~~~
 
-The credit count is loaded from ``CREDIT_INIT`` at the end of the reset sweep.
-It drops by one at each pick and rises by one for each cycle in which
-``mac_rrdy`` is high, two cycles later. Both in one cycle leave it unchanged.
-It saturates at 0xFFFF. No frame is picked while it is 0. Frames already
-picked are sent whatever the credit.
+The credit count is loaded from ``CREDIT_INIT`` at the end of the reset sweep,
+and every write of ``CREDIT_INIT`` sets it to the written value in the cycle in
+which the core performs the write, before the APB access completes. A write of
+``RSP_SEQ_ID`` leaves it unchanged. The count drops by one at each pick and
+rises by one at the edge after each edge at which ``mac_rrdy`` is sampled high.
+Both in one cycle leave it unchanged. A pick or an R_RDY increment in the
+cycle of a write is applied to the written value. The count saturates at
+0xFFFF. No frame is picked while it is 0. Frames already picked are sent
+whatever the credit.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -310,13 +334,16 @@ Completion after the close       A completion accepted after its ID was returned
                                  must send no completion of an exchange after its ID has been returned.
 Close and reopen of one ID       The ID is returned on ``xc_xid`` only after its close write is done, so an open
                                  accepted after the ID's return always follows the close.
-Open of an ID that is not free   The row takes the new open. A response already appended for the ID is still sent
-                                 and its close then frees the row.
+Open of an ID that is not free   The command receiver opens an ID only while it is free: not opened since the core
+                                 reset, or returned on ``xc_xid`` since its last open. The outcome of any other
+                                 open is not defined.
 Append and pick of one login     Both take effect in the same cycle. An append to a list that the pick empties
                                  becomes the head at once.
 Pick and R_RDY in one cycle      The credit is unchanged.
 Pick read and write at a macro   The read goes first. A frame picked before a context write is performed carries
                                  the old D_ID and S_ID, one picked after it the new.
+``RSP_SEQ_ID`` write in traffic  Frames picked after the write is performed carry the new SEQ_ID. Which frames in
+                                 flight carry it is free.
 Weight or ratio write            Takes effect at the login's next refill or append. Which appends in flight see
                                  the old ratio is free.
 APB and a core reset             See "Accesses around resets".

@@ -79,7 +79,8 @@ Same ID in flight            Stages 1 to 4 at the centre hold the bank (one-hot)
                              lookup issued and not yet through the linker. 8-bit row compares
 Write to the row queued      The centre keeps a copy of the rows in each bank's write queue. It is
                              pushed and popped in the same cycles as the queue in the bank
-Assembled open of the ID     Compare with the open register of ``xo_port``
+Open of the ID               Compare with the open register of ``xo_port``, and with its first-beat
+                             register while the second beat is awaited
 Stale mark                   One flop per skid entry and queue slot. The head's mark is selected by
                              the read pointer, so no compare sits on this path
 Write queue slot             ``used`` per bank counts queue entries plus lookups in flight. A lookup
@@ -145,7 +146,8 @@ and a lookup only after both, so closes and opens cannot be starved by a
 stream of lookups. A drop at the linker returns its slot.
 
 ``close_done`` is a registered pulse in the cycle after the edge at which the
-macro wrote the close. The top ORs the eight banks.
+macro wrote the close. The top passes the eight pulses to the frame builder
+by bank.
 
 After a core reset every bank writes its 256 rows to zero, one per cycle, and
 then sets ``sweep_done``. The top registers ``core_ready`` from all eight
@@ -253,9 +255,10 @@ this is read only by assertions and is removed with them in synthesis.
 Decisions against the specification
 ------------------------------------
 
-* ``cpl_ready`` and ``xo_ready`` are ANDed with the internal core reset, so
-  they fall at the edge at which the reset takes effect. A registered ready
-  alone would fall one edge later and a transfer in between would be lost.
+* ``cpl_ready`` and ``xo_ready`` are ANDed with the internal core reset, and
+  ``apb_pready`` with the internal APB reset, so they fall at the edge at
+  which the reset takes effect. A registered ready alone would fall one edge
+  later and a transfer in between would be lost.
 * The input register takes two gates of logic in front of it: the ID check on
   bits ``[143:139]`` and the bank decode.
 * The APB inputs are sampled by the slave's own state registers, with no

@@ -120,9 +120,12 @@ not depend on either, so it can happen while the credit is zero.
 
 The credit is held at 0 while ``core_ready`` is low and is loaded from
 ``credit_init`` at the end of the first cycle of ``core_ready``. An R_RDY in that
-cycle is not counted. After that the credit drops by one for each pick and
-rises by one for each cycle of ``mac_rrdy``, two cycles after the pin, and
-saturates at 0xFFFF.
+cycle is not counted. After that the credit drops by one for each pick, rises
+by one at the edge after each edge at which ``mac_rrdy`` is sampled high, and
+saturates at 0xFFFF. Every write of ``CREDIT_INIT`` sets it to the written
+value in the cycle in which the core performs the write, and a pick or an
+R_RDY increment of that cycle is applied to the written value. A write of
+``RSP_SEQ_ID`` leaves it alone.
 
 Response pool
 -------------
@@ -156,10 +159,15 @@ registers, one gate from the pin.
 
 A frame starts when its slot holds its read data and fewer than two closes wait
 to be sent, counting the close of a frame that ends in the same cycle. Closes
-wait in a queue of two and are sent one at a time, only while the ID return
-queue has room. The return queue is the ``xc`` output register and seven
-entries behind it, so eight IDs in all. An ID enters it when ``close_done``
-pulses.
+wait in a queue of two. A close is sent without waiting for the earlier ones
+to be written, with up to four outstanding at the banks, and only while the
+IDs held for return plus the closes outstanding are fewer than eight. The
+return queue is the ``xc`` output register and seven entries behind it, so
+eight IDs in all. IDs leave it in the order of their frames, each once its
+close has been written. A bank performs its closes in order, so its
+``close_done`` belongs to its oldest outstanding close. ``mac_valid`` and
+``xc_valid`` are ANDed with the internal core reset, so they fall at the edge
+at which the reset takes effect.
 
 ``frames_sent`` and ``ersps_sent`` count one edge after the one where a frame's
 last beat is accepted, from a register, so that ``mac_ready`` does not enter
@@ -195,7 +203,7 @@ Queue                      Depth Module
 Append queue               4     ``rsp_pool``
 Free list ring             512   ``rsp_pool``, plus one register
 Pick queue                 2     ``frame_builder``
-Close queue                2     ``frame_builder``, plus one outstanding close
+Close queue                2     ``frame_builder``, plus up to four outstanding
 ID return queue            8     ``frame_builder``, output register and 7
 APB request                1     ``login_ctx``
 ========================== ===== ==============================================

@@ -164,7 +164,7 @@ A bank queue head may issue only if:
 * no lookup of the same exchange ID is in flight (issued and not yet through
   the linker);
 * the bank's write queue holds no write to the same row, and the open port
-  holds no assembled open of the same ID waiting for the queue;
+  holds no open of the same ID, assembled or with its first beat captured;
 * the bank's write queue has more free slots than lookups in flight to that
   bank, so the responding write of every lookup in flight has a slot;
 * the pool has a free entry that is not reserved, and the append queue has a
@@ -267,11 +267,12 @@ Frame builder
 The frame builder holds two picked frames with their read data and sends them
 back to back. ``mac_ready`` is the load enable of the output registers through
 one gate level. After a frame's last beat is accepted, the frame builder frees
-the pool entry and queues the exchange's close. It sends one close at a time
-to the banks, and only while its return queue of eight has room. When the
-bank reports the close written, the ID enters the return queue, which drives
-``xc_valid`` and ``xc_xid``. While two closes wait to be sent, the frame
-builder starts no frame.
+the pool entry and queues the exchange's close. It sends a close without
+waiting for the earlier ones to be written, with up to four outstanding at the
+banks, and only while the IDs held for return plus the closes outstanding are
+fewer than eight. The IDs are returned on ``xc_valid`` and ``xc_xid`` in the
+order of their frames, each once its close is written. While two closes wait
+to be sent, the frame builder starts no frame.
 
 Rates
 ~~~~~
@@ -283,8 +284,9 @@ every five cycles and one ERSP every seven, and so do many logins. The rate
 does not depend on ``LOGINS``.
 
 Completions can be accepted one a cycle into the bank queues, and lookups are
-issued one a cycle, so short bursts are absorbed at full rate. Over time the
-completion rate is set by the frame rate through the pool's 512 entries.
+issued one a cycle. A burst of up to 12 completions after idle is accepted one
+a cycle, whatever their banks. Over time the completion rate is set by the
+frame rate through the pool's 512 entries.
 
 Clocks, resets and modes
 ------------------------
