@@ -25,17 +25,23 @@ contains these units:
 * The back-end sends completions for an open from the first beat of the open
   until the ID is returned, so a completion can race its open and a duplicate
   can arrive at any point in between.
-* The open port holds the assembled open.
-* The intake keeps a queue for each bank. The lookup issue makes every check
-  of the specification (ID in flight, a queued write or an assembled open for
-  the same row, write queue slots for the lookups in flight, a free pool
-  entry).
+* The open port captures the first beat of an open and takes its second beat
+  at any time after. It assembles the open only while no assembled open waits
+  for the write queue, so an open can wait in the port with both beats sent.
+* The intake keeps a queue for each bank. Before a lookup it makes every check
+  of the specification (ID in flight, a queued write for the same row, an open
+  of the same ID in the port, assembled or with its first beat captured, write
+  queue slots for the lookups in flight, a free pool entry).
 * Each bank holds its rows and write queue and does one port operation at a
   time, where an issued read goes before any write.
 * The linker checks the state and then queues the blind responding write and
   appends the response, or drops the completion.
-* The frame builder has its pick queue and close queue, keeps one close in the
-  banks at a time, and feeds the return queue.
+* The frame builder has its pick queue and close queue. It sends closes
+  without waiting for the earlier ones to be written, and sends one only while
+  the IDs in the return queue plus the closes sent are fewer than the return
+  queue's entries. A bank's close write is matched to the oldest close of that
+  bank not yet written, and IDs enter the return queue in the order of their
+  frames.
 
 The lists, the pick and the credit are reduced to one queue of responses in
 append order, since the list pipeline model covers them.
@@ -50,18 +56,27 @@ Bank queue                 4                                            4
 Bank write queue           2                                            4
 Pool entries               2                                            512
 Pick queue, close queue    2, 2                                         2, 2
+Closes sent, not returned  4 (2 reached, 3 with the design depths)      4
 Return queue               2                                            8
 ========================== ============================================ ==========
 
-The write queue and the return queue are shallower than in the design
-because three IDs never fill them, and the slot reservation for lookups in
-flight only matters when the write queue is nearly full. A separate run with
-the design depths is listed under results.
+The write queue and the return queue are shallower than in the design to keep
+the run short. With queues of two, three IDs reach a full write queue and a
+close held by a full return queue. The return queue of two also allows at most
+two closes in the banks at once, and three IDs never have more than three. A
+separate run with the design depths is listed under results.
 
 =============================================== ===============================================
 Property                                        How it is checked
 =============================================== ===============================================
 An ID is returned at most once per open         Assertion at the return, which also needs a frame
+IDs are returned in frame order, each after     The closes sent form one queue in frame order and
+its close is written                            leave it from the head only. An assertion at
+                                                every close write checks that the oldest close of
+                                                the bank not yet written is the one written
+A completion sent after the second beat of its  Assertion at the linker that such a completion
+open finds the exchange open                    never reads its row free while its open has no
+                                                answer
 Every completion answered for an open row       Invariant when the block is empty, assertions at
 gives exactly one frame and one return          the frame and the return
 A duplicate is always dropped                   Assertion at the linker of one answer per open,
@@ -73,6 +88,8 @@ A message that a state does not expect          Assertions at every bank write (
 is an error                                     responding to the row as looked up, close of a
                                                 responding row that was sent), at the return and
                                                 at every queue push
+The return queue never overflows                Assertion at every push, which holds only if no
+                                                close is sent without room for its ID
 No deadlock                                     Stuck-state detection, with a self-loop only in
                                                 the empty block, and a liveness property that the
                                                 block can always drain
@@ -80,18 +97,25 @@ No deadlock                                     Stuck-state detection, with a se
 
 Cover properties confirm that the model reaches the collisions: a duplicate
 dropped as responding, a completion that raced its open dropped, a completion
-held by its own open write, lookups held by a write to their row, by a lookup
+held by its own open write, a completion sent after the second beat held by
+the first beat of its open, lookups held by a write to their row, by a lookup
 of their ID, by a full pool and by the write queue, a full write queue, a close
-held by a full return queue, every ID reopened, and a completion left in the
+held by a full return queue and one held by closes in the banks, two closes
+outstanding in two banks and two in one bank, an ID held for return behind an
+older close in another bank, every ID reopened, and a completion left in the
 intake at its ID's return.
 
 The model leaves out these parts:
 
-* Cycle timing. The three-cycle rule for a completion after its open is not
-  checked, and the issue may choose any bank instead of the next in round
-  robin.
-* The input register and skid buffer of ``cpl``, and the order of the ``cpl``
-  link across banks.
+* Cycle timing. The three-cycle rule for a completion after its open is
+  checked without its cycles, as the rule that a completion sent after the
+  second beat finds the exchange open. A lookup may come from any bank instead
+  of the next in round robin.
+* The input registers and skid buffers of ``cpl`` and ``xo``, so a beat is
+  captured and a completion reaches its bank queue as it is sent, and the
+  order of the ``cpl`` link across banks.
+* The return of one ID a cycle. A close write moves every written close at the
+  head of the queue into the return queue at once.
 * The login and ID range checks and the drop counters.
 * An open of an ID that the command receiver has not got back.
 * The order in which writes enter a write queue within one cycle. Two writes
@@ -184,14 +208,16 @@ The model leaves out these parts:
 Results
 -------
 
-The figures are from one ``make model`` run on four threads, with times as the
-verifier reports them. The whole target took 1 min 54 s, compiling included.
+The figures are from one ``make model`` run of the models at the current tree
+on four threads, with times as the verifier reports them. The whole target
+took 4 min 10 s, compiling included. Most of the lifecycle model's time goes
+into the liveness pass after the search.
 
 ================== ========== ============ ====== ================
 Model              States     Rules fired  Time   Result
 ================== ========== ============ ====== ================
-exchange_lifecycle 2,792,469  10,835,113   43 s   No error found
-list_pipeline      1,373,024  5,031,304    64 s   No error found
+exchange_lifecycle 8,058,515  31,666,985   183 s  No error found
+list_pipeline      1,373,024  5,031,304    60 s   No error found
 ================== ========== ============ ====== ================
 
 Larger variants were also run from scratch copies, which ``make model`` does not
@@ -200,30 +226,43 @@ run:
 =========================================================== ========== ====== ================
 Variant                                                     States     Time   Result
 =========================================================== ========== ====== ================
-Lifecycle with the design depths (write queue 4, return 8)  3,591,581  62 s   No error found
-Lifecycle with two completions for each open of every ID    10,300,348 181 s  No error found
+Lifecycle with the design depths (write queue 4, return 8)  11,085,779 277 s  No error found
+Lifecycle with two completions for each open of every ID    56,807,025 1456 s No error found
 Pipeline with four pool entries, no forced ERSP             3,556,376  236 s  No error found
 Pipeline clearing the deficit at every emptying pop         1,132,192  54 s   No error found
 =========================================================== ========== ====== ================
+
+The design depths run leaves out the two covers of a held close, because three
+IDs never fill a return queue of eight. rumur counts a cover that is never hit
+as an error and then skips the liveness pass.
 
 To show that the checks can fail, a scratch copy of each model was given one
 seeded fault and run through the same make target. Every run failed, and make
 stopped with an error.
 
-================== ====================================== =========================================================
-Model              Seeded fault                           rumur's report
-================== ====================================== =========================================================
-exchange_lifecycle Lookup issue skips the in-flight check ``second completion answered for one open``
-list_pipeline      Refill ignores pending links           ``refill while a backlogged login waits for its link``
-list_pipeline      The same, with that assertion removed  ``invariant "deficit within quantum plus 6" failed``
-================== ====================================== =========================================================
+================== ============================================ ==================================================================================
+Model              Seeded fault                                 rumur's report
+================== ============================================ ==================================================================================
+exchange_lifecycle Lookup issue skips the in-flight check       ``second completion answered for one open``
+exchange_lifecycle Lookups ignore a captured first beat         ``completion sent after the second beat of its open found the row free``
+exchange_lifecycle A close write is matched to the youngest     ``close written matched to another close``
+                   close of its bank not yet written
+list_pipeline      Refill ignores pending links                 ``refill while a backlogged login waits for its link``
+list_pipeline      The same, with that assertion removed        ``invariant "deficit within quantum plus 6" failed``
+================== ============================================ ==================================================================================
+
+With the assertion on the close written taken out, the youngest match passes
+every other check (8,072,467 states). It never returns an ID early and only
+delays a return, so the model compares every match with the ID that the bank
+wrote.
 
 Findings and decisions
 ----------------------
 
 Each item below is written so that it can be moved into the specification as
-it stands. The first is a counterexample to the specification as written. The
-lifecycle model includes its fix, and without the fix ``make model`` fails.
+it stands. The first two are counterexamples to the specification as first
+written. The lifecycle model includes both fixes, and without either fix ``make
+model`` fails.
 
 Completions left in the intake at the return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,6 +293,34 @@ the specification, section "Lookup issue and the bank port":
 The return and the close are not held instead. A held return fills the
 return queue, which stops the closes, and two waiting closes stop the frames
 that would free the pool entry the duplicate waits for.
+
+Open with its first beat captured
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the lookup checks covering only the assembled open and the write queue, a
+completion sent after the second beat of its open can still be lost. The model
+without the first-beat check fails within a few hundred states:
+
+1. The first beat of an open of 0x000 is captured. Its second beat is sent and
+   waits in the port.
+2. A completion for 0x000 is sent.
+3. It is looked up, because no assembled open and no queued write of 0x000
+   exist yet. It reads the row free, and the completion is dropped.
+
+In the design the second beat waits in the port while an assembled open ahead
+of it is held by a full write queue, so the completion can be accepted 3 or
+more cycles after the second beat. A lookup is therefore also held while its
+ID equals the one in the open port's first-beat register, as the specification
+states.
+
+Close writes matched by bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks report a written close by bank alone, and up to four closes are in
+the banks at once. A bank writes its queue in order, so its report belongs to
+the oldest close of that bank not yet written. IDs are returned in the order
+of their frames, so an ID whose close is written waits for every older close,
+in any bank.
 
 End of a lookup in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,6 +408,14 @@ Duplicate held past its ID's return
   must be dropped and counted in ``DROP_STATE``. No frame may carry the new
   OX_ID until the new exchange's own completion is sent, and that one must be
   answered once.
+
+Completion behind a waiting open
+  Keep the write queue slots of bank 0 taken (queued writes plus lookups in
+  flight at four), so that an assembled open of an ID in bank 0 waits in the
+  open port. Send both beats of an open of an ID in bank 1, and a completion
+  for it 3 or more cycles after its second beat, while the first open still
+  waits. The completion must be answered once, with one frame and one returned
+  ID.
 
 Duplicate during the responding write
   Send two completions of one open exchange 1 to 8 cycles apart, while opens

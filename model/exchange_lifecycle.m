@@ -12,6 +12,7 @@ const
   POOL: 2;
   PICK_QUEUE: 2;
   CLOSE_WAIT: 2;
+  CLOSES_OUT: 4;       -- closes sent and not yet returned
   RETURN_QUEUE: 2;     -- eight in the design
 
 type
@@ -33,6 +34,7 @@ type
     id: id_t;
     open: open_t;      -- open that the back-end answers
     stale: boolean;
+    late: boolean;     -- sent after the second beat of its open
   end;
 
   write_kind_t: enum { W_OPEN, W_RESPONDING, W_CLOSE };
@@ -46,6 +48,7 @@ type
   lookup_rec: record
     id: id_t;
     open: open_t;
+    late: boolean;
     done: boolean;     -- macro read performed
     data: row_rec;
   end;
@@ -53,6 +56,11 @@ type
   exchange_rec: record
     id: id_t;
     open: open_t;
+  end;
+
+  close_rec: record
+    id: id_t;
+    written: boolean;
   end;
 
   receiver_state_t: enum { HELD, FIRST_BEAT, SENT };
@@ -66,7 +74,7 @@ var
   sent: array [id_t] of sent_t;
 
   -- open port
-  open_first: id_t;
+  open_first: id_t;    -- first beat captured, second beat awaited or taken
   open_ready: exchange_rec;
 
   -- intake
@@ -91,7 +99,8 @@ var
   pick_count: 0..PICK_QUEUE;
   close_wait: array [0..CLOSE_WAIT-1] of id_t;
   close_wait_count: 0..CLOSE_WAIT;
-  close_sent: id_t;
+  close_sent: array [0..CLOSES_OUT-1] of close_rec;
+  close_sent_count: 0..CLOSES_OUT;
   return_queue: array [0..RETURN_QUEUE-1] of id_t;
   return_count: 0..RETURN_QUEUE;
 
@@ -164,12 +173,32 @@ begin
   return false;
 end;
 
+-- A bank writes its closes in order, so its close-done belongs to its oldest close not yet written.
+function oldest_unwritten_close(bank: bank_t): 0..CLOSES_OUT;
+begin
+  for i: 0..CLOSES_OUT-1 do
+    if i < close_sent_count then
+      if bank_of(close_sent[i].id) = bank & !close_sent[i].written then return i; endif;
+    endif;
+  endfor;
+  return CLOSES_OUT;
+end;
+
+function two_closes_unwritten(same_bank: boolean): boolean;
+begin
+  return exists i: 0..CLOSES_OUT-1 do exists j: 0..CLOSES_OUT-1 do
+           i < j & j < close_sent_count
+           & !close_sent[i].written & !close_sent[j].written
+           & (bank_of(close_sent[i].id) = bank_of(close_sent[j].id)) = same_bank
+         endexists endexists;
+end;
+
 function block_empty(): boolean;
 begin
   return isundefined(open_first) & isundefined(open_ready.id)
        & forall b: bank_t do bank_count[b] = 0 & write_count[b] = 0 endforall
        & lookup_count = 0 & list_count = 0 & pick_count = 0
-       & close_wait_count = 0 & isundefined(close_sent) & return_count = 0;
+       & close_wait_count = 0 & close_sent_count = 0 & return_count = 0;
 end;
 
 -- QUEUE OPERATIONS
@@ -190,6 +219,21 @@ begin
   endfor;
   undefine write_queue[bank][write_count[bank]-1];
   write_count[bank] := write_count[bank] - 1;
+end;
+
+-- IDs are returned in the order of their frames, so a written close waits for every older one.
+procedure return_written_closes();
+begin
+  while close_sent_count > 0 & close_sent[0].written do
+    assert return_count < RETURN_QUEUE "return queue overflow";
+    return_queue[return_count] := close_sent[0].id;
+    return_count := return_count + 1;
+    for i: 0..CLOSES_OUT-2 do
+      if i + 1 < close_sent_count then close_sent[i] := close_sent[i+1]; endif;
+    endfor;
+    undefine close_sent[close_sent_count-1];
+    close_sent_count := close_sent_count - 1;
+  endwhile;
 end;
 
 procedure pop_bank_queue(bank: bank_t);
@@ -245,6 +289,7 @@ begin
   undefine close_wait;
   close_wait_count := 0;
   undefine close_sent;
+  close_sent_count := 0;
   undefine return_queue;
   return_count := 0;
 end;
@@ -269,12 +314,19 @@ ruleset id: id_t do
 end;
 
 rule "open second beat"
-  !isundefined(open_first) & isundefined(open_ready.id)
+  !isundefined(open_first) & receiver[open_first] = FIRST_BEAT
+==>
+begin
+  receiver[open_first] := SENT;
+end;
+
+-- The second beat waits in the port while an assembled open waits for its write queue.
+rule "open assembly"
+  !isundefined(open_first) & receiver[open_first] = SENT & isundefined(open_ready.id)
 ==>
 begin
   open_ready.id := open_first;
   open_ready.open := opens[open_first];
-  receiver[open_first] := SENT;
   undefine open_first;
 end;
 
@@ -333,6 +385,7 @@ ruleset id: id_t do
     bank_queue[bank][bank_count[bank]].id := id;
     bank_queue[bank][bank_count[bank]].open := opens[id];
     bank_queue[bank][bank_count[bank]].stale := false;
+    bank_queue[bank][bank_count[bank]].late := receiver[id] = SENT;
     bank_count[bank] := bank_count[bank] + 1;
     sent[id] := sent[id] + 1;
   end;
@@ -349,6 +402,7 @@ ruleset bank: bank_t do
     & !in_flight(bank_queue[bank][0].id)
     & !write_to_row(bank, row_of(bank_queue[bank][0].id))
     & !(!isundefined(open_ready.id) & open_ready.id = bank_queue[bank][0].id)
+    & !(!isundefined(open_first) & open_first = bank_queue[bank][0].id)
     & write_room(bank)
     & POOL - pool_used - pool_reserved > 0
     & lookup_count < IN_FLIGHT
@@ -356,6 +410,7 @@ ruleset bank: bank_t do
   begin
     lookup[lookup_count].id := bank_queue[bank][0].id;
     lookup[lookup_count].open := bank_queue[bank][0].open;
+    lookup[lookup_count].late := bank_queue[bank][0].late;
     lookup[lookup_count].done := false;
     lookup_count := lookup_count + 1;
     pool_reserved := pool_reserved + 1;
@@ -398,6 +453,7 @@ ruleset bank: bank_t do
   ==>
   var id: id_t;
   var row: row_t;
+  var slot: 0..CLOSES_OUT;
   begin
     id := write_queue[bank][0].id;
     row := row_of(id);
@@ -410,14 +466,14 @@ ruleset bank: bank_t do
              "responding write to a row that has changed since its lookup";
     case W_CLOSE:
       assert table[bank][row].state = RESPONDING "close write to a row that is not responding";
-      assert !isundefined(close_sent) & close_sent = id "close written that was not sent";
-      assert return_count < RETURN_QUEUE "return queue overflow";
-      return_queue[return_count] := id;
-      return_count := return_count + 1;
-      undefine close_sent;
+      slot := oldest_unwritten_close(bank);
+      assert slot < CLOSES_OUT "close written that was not sent";
+      assert close_sent[slot].id = id "close written matched to another close";
+      close_sent[slot].written := true;
     endswitch;
     table[bank][row] := write_queue[bank][0].data;
     pop_write(bank);
+    return_written_closes();
   end;
 
 end;
@@ -444,6 +500,8 @@ begin
     list[list_count].open := lookup[0].data.open;
     list_count := list_count + 1;
   else
+    assert !(lookup[0].late & lookup[0].data.state = FREE & lookup[0].open = opens[id] & accepted[id] = 0)
+      "completion sent after the second beat of its open found the row free";
     cover "duplicate dropped as responding" lookup[0].data.state = RESPONDING;
     cover "completion racing its open dropped"
       lookup[0].data.state = FREE & lookup[0].open = opens[id] & receiver[id] != HELD;
@@ -485,9 +543,10 @@ begin
   pick_count := pick_count - 1;
 end;
 
+-- A close is sent only while its ID is sure of a place in the return queue.
 rule "send close"
-  close_wait_count > 0 & isundefined(close_sent)
-  & return_count < RETURN_QUEUE
+  close_wait_count > 0 & close_sent_count < CLOSES_OUT
+  & return_count + close_sent_count < RETURN_QUEUE
   & write_room(bank_of(close_wait[0]))
 ==>
 var id: id_t;
@@ -497,7 +556,9 @@ begin
   data.state := FREE;
   undefine data.open;
   push_write(bank_of(id), W_CLOSE, id, data);
-  close_sent := id;
+  close_sent[close_sent_count].id := id;
+  close_sent[close_sent_count].written := false;
+  close_sent_count := close_sent_count + 1;
   for i: 0..CLOSE_WAIT-2 do
     if i + 1 < close_wait_count then close_wait[i] := close_wait[i+1]; endif;
   endfor;
@@ -557,6 +618,12 @@ cover "lookup held by a lookup of its ID"
     bank_count[b] > 0 & in_flight(bank_queue[b][0].id)
   endexists;
 
+cover "late completion held by the first beat of its open"
+  exists b: bank_t do
+    bank_count[b] > 0 & bank_queue[b][0].late
+    & !isundefined(open_first) & open_first = bank_queue[b][0].id
+  endexists;
+
 cover "lookup held by a full pool"
   exists b: bank_t do
     bank_count[b] > 0 & POOL - pool_used - pool_reserved = 0
@@ -576,3 +643,19 @@ cover "write queue full"
 
 cover "close held by a full return queue"
   close_wait_count > 0 & return_count = RETURN_QUEUE;
+
+cover "close held by a close in the banks"
+  close_wait_count > 0 & close_sent_count > 0 & return_count + close_sent_count = RETURN_QUEUE;
+
+cover "two closes outstanding in two banks"
+  two_closes_unwritten(false);
+
+cover "two closes outstanding in one bank"
+  two_closes_unwritten(true);
+
+cover "ID held by an older close in another bank"
+  exists i: 0..CLOSES_OUT-1 do exists j: 0..CLOSES_OUT-1 do
+    i < j & j < close_sent_count
+    & !close_sent[i].written & close_sent[j].written
+    & bank_of(close_sent[i].id) != bank_of(close_sent[j].id)
+  endexists endexists;
