@@ -20,40 +20,45 @@ their row along the north edge with the channels between them, and the
 standard cells coloured by unit. Gates that synthesis renamed take the unit
 of most of their neighbours.
 
-**Status: A0 and B0 are signed off; release 1.0 is not marked.** The whole `signoff` run on r12's
+**Status: the current RTL is not yet laid out and signed off; release 1.0 is
+not marked.** Five faults seen at the block's ports were mended in the RTL of
+9ccbccc, each with a bench test that failed before (d3ed91c): a completion
+lost when its open waited behind another open, the ERSP completion entry in
+the wrong byte order, the credit count not taking `CREDIT_INIT` after
+power-up, one idle cycle after each frame when every exchange ID falls in
+one bank, and `mac_valid`, `xc_valid` and `apb_pready` still high for one
+edge after their reset took effect. `make function` at eac0c99 passes
+(bench 16 of 16, coverage, mutants). B0's flow now keeps A0's clock wires
+through its route (a3adf88). The signed-off layouts described below, A0 run
+r12 and B0 from it, are of the earlier RTL (216772a) and of B0's earlier
+flow, which routed the clock nets again. They are kept as the record of that
+design and are not the design of this commit.
+
+The current RTL is being laid out as run r13: `make final`, then `make
+signoff SIGNOFF_FLAGS=--record`, in a clean clone of eac0c99 (see Open
+items for how far it got).
+
+The earlier sign-offs, of RTL 216772a: the whole `signoff` run on r12's
 final database (signoff 1.6d, run at 5f7e3a3, recorded in
 `runs/signoff.csv`) gave `SIGNOFF PASS fcrsp_sched: 28 passed` (not
 applicable: frozen, antenna, rebuilt, levels, faults, record), with
 `signoff/pending` empty. The database was built stage by stage in the build
-variant r12: placement from the flow of bf11ff3 (the later placement
-changes gave a byte-identical placed database), the tree stage of ac7ed08
-(byte-identical to that of 4cdd0f5), global route, detailed route and the
-routed repair stage with the flow of 4cdd0f5. A `make signoff` from a clean
-checkout has not run in one piece: a run of 53fe4cc in a clean clone
-reproduced the placed and tree-stage databases byte for byte and finished
-its global and detailed routes, and was stopped in its routed repair when
-the work was landed (see Open items). The project's own checks pass on A0
-(`make checks`: scan shift through 16 chains, four-state reset check,
-targets 5 pass). Every timing, power and IR figure rests on the
-typical-only SRAM views and is an estimate. Records: `runs/r12_route.rst`
-(global route to routed repair), `runs/r11_route.rst` and earlier records
-for the causes fixed on the way.
-
-B0 ran on r12's final database (`make b0 A0_VARIANT=r12`: repair and
-route at f638bc9, swaps at 3258e46; record `runs/b0_r12.rst`): slew repaired to 85 ps with 1,122 buffers, 18 hold
-delay cells, every signal net routed again on its guides (10 passes to 0
-markers), then 51 cells swapped to their SLVT twin of the same footprint
-on the routed database (`make b0-swaps`), which took setup at SS from
--26.3 to +5.5 ps and the last 3 data pins over 100 ps to 0 without
-changing a wire. The whole `signoff` run with `signoff/fcrsp_sched_b0.toml`
-on that database (run at 3258e46, recorded in `runs/signoff.csv`) gave
-`SIGNOFF PASS fcrsp_sched_b0: 29 passed` (not applicable: antenna, rebuilt,
-levels, faults, record). `scripts/touched.tcl` counts 1,218 of
-112,631 A0 instances touched (1.08%: 1,140 added, 78 resized, none moved
-or removed); hold cells are 1.21% of cell area; SLVT 5.47%. A first run
-with a 95 ps slew target failed only on data slew after its whole-die
-route (24 pins at SS up to 105.0 ps), which is why the target and the
-swaps stage came in.
+variant r12: placement from the flow of bf11ff3, the tree stage of ac7ed08,
+global route, detailed route and the routed repair stage with the flow of
+4cdd0f5. The project's own checks passed on it (`make checks`: scan shift
+through 16 chains, four-state reset check, targets 5 pass). B0 ran on r12's
+final database (`make b0 A0_VARIANT=r12`: repair and route at f638bc9, swaps
+at 3258e46; record `runs/b0_r12.rst`), and the whole `signoff` run with
+`signoff/fcrsp_sched_b0.toml` on it (run at 3258e46, recorded in
+`runs/signoff.csv`) gave `SIGNOFF PASS fcrsp_sched_b0: 29 passed` (not
+applicable: antenna, rebuilt, levels, faults, record). That B0 routed every
+signal and clock net again, so its clock insertion delays were not A0's
+(clock pins at TT 48.5 ps against 47.5 ps, port skew 27.2 against 26.8 ps),
+which the frozen tree does not allow and the sign-off's `frozen` table,
+which compares the tree's cells and sinks, did not show. Every timing, power
+and IR figure rests on the typical-only SRAM views and is an estimate.
+Records: `runs/r12_route.rst`, `runs/b0_r12.rst`, `runs/r11_route.rst` and
+earlier records for the causes fixed on the way.
 
 **RTL freeze** was declared at the RTL of 12490ea. Two changes followed. The first, with
 its reason from the r6 sign-off setup report at SS: the scheduler's head
@@ -64,16 +69,20 @@ unchanged and the bench passes. The second, with its reason from r7's
 routed setup report: the frame builder's statistics counters count one cycle
 after the frame end, from a register (216772a), since synthesis folded the
 late count enable from `mac_ready` into their carry chain; an APB read in the
-cycle after a frame end sees the old count, and the bench passes. The frozen
-RTL is now that of 216772a; a later change needs a reason from a report, a
-review or a failing test.
+cycle after a frame end sees the old count, and the bench passes. The third
+(9ccbccc) mends the five port faults named in the status above, each named by
+the bench test that failed before it. The frozen RTL is now that of 9ccbccc;
+a later change needs a reason from a report, a review or a failing test.
 
 The block is flat, so `signoff` judges one level and no flat-timing script
 across levels is needed.
 
 ## Targets and results
 
-A0 figures are from the recorded whole `signoff` run on r12 (run at
+The A0 and B0 columns are of the earlier RTL (216772a) and B0's earlier
+flow; the current RTL's layout (r13) has no figures here yet. The bench rows
+(rates, latency, function) are of the current RTL (`make function` at
+eac0c99). A0 figures are from the recorded whole `signoff` run on r12 (run at
 5f7e3a3, `SIGNOFF PASS`) unless the cell names another source; the figures
 of `make checks FLOW_VARIANT=r12` and `make figures FLOW_VARIANT=r12` are
 from the same database. B0 figures are from the recorded whole `signoff`
@@ -82,7 +91,7 @@ at 3258e46, `SIGNOFF PASS`), with B0's constraints, and from `make b0-checks
 A0_VARIANT=r12` on that database. Records: `runs/r12_route.rst`,
 `runs/b0_r12.rst`, `runs/runs.rst`.
 
-| Target | Limit | A0 (r12) | B0 | Run |
+| Target | Limit | A0 (r12, RTL 216772a) | B0 (from r12, earlier flow) | Run |
 |---|---|---|---|---|
 | Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: +26.6 ps at SS (`u_rsp_pool.appq_free[2]` to `clock_gate_split_898/ENA`), +252.0 ps TT, +310.2 ps FF | `func`: +5.5 ps at SS, +251.0 ps TT, +309.1 ps FF | r12 sign-off; B0 sign-off |
 | Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func` and `shift`: +24.0 ps SS, +16.4 ps TT, +8.7 ps FF | `func` and `shift` with 10 ps uncertainty: +18.4 ps SS, +11.2 ps TT, +2.8 ps FF | r12 sign-off; B0 sign-off |
@@ -101,12 +110,12 @@ A0_VARIANT=r12` on that database. Records: `runs/r12_route.rst`,
 | Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | no signal wire on M8 or M9 (`routing` passes) | r12 sign-off; B0 sign-off |
 | Hold-cell share | at most 10% of cell area after B0 | 1.21% | 1.21% | r12 `targets`; B0 `b0-checks` |
 | B0 disturbance | at most 3% of instances | 93 projected touches, 0.08% | 1,218 of 112,631 A0 instances touched, 1.08% (1,140 added, 78 resized, 0 moved by `scripts/touched.tcl`; `signoff` counts 12 moved) | r12 `targets`; B0 `b0-checks`, B0 sign-off |
-| Zero FCP_RSP rate | 5 cycles a frame | 5 | same RTL | bench `workload` |
-| ERSP rate | 7 cycles a frame | 7 | same RTL | bench `workload` |
-| Idle latency | at most 12 cycles | 10 | same RTL | bench `workload` |
+| Zero FCP_RSP rate | 5 cycles a frame | 5 (also 5 on the RTL of 9ccbccc) | same RTL | bench `workload` |
+| ERSP rate | 7 cycles a frame | 7 (also 7 on the RTL of 9ccbccc) | same RTL | bench `workload` |
+| Idle latency | at most 12 cycles | 10 (also 10 on the RTL of 9ccbccc) | same RTL | bench `workload` |
 | Placed instances | about 48,000 in the requirements; 120,000 at `LOGINS` = 48 as specified (within a quarter) | 112,615 without taps and fill, 0.94 times the corrected estimate | 113,755 without taps and fill (1,140 more), 0.95 times the corrected estimate | r12 `targets`; B0 `b0-checks` |
 | Synthesized cells | at most 184,000 | 95,146 | same netlist | r12 sign-off (`size`) |
-| Function | bench, coverage, mutants | 16 of 16 bench items, coverage and mutants pass | bench, coverage and mutants pass | r12 sign-off; B0 sign-off |
+| Function | bench, coverage, mutants | 16 of 16 bench items, coverage and mutants pass (and on the RTL and bench of eac0c99) | bench, coverage and mutants pass | r12 sign-off; B0 sign-off; `make function` at eac0c99 |
 | Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist | all pass, `equiv` against A0's synthesized netlist, `frozen` against A0's final database | r12 sign-off; B0 sign-off |
 | Project checks | scan shift, reset check, targets | shift through 16 chains PASS, reset check PASS (9 control outputs; 4 data outputs not exercised), targets 5 pass | `touched` PASS, targets 5 pass, their failure cases pass | r12 `make checks`; B0 `b0-checks` |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed | `SIGNOFF PASS`, 29 passed | r12 sign-off at 5f7e3a3; B0 sign-off at 3258e46 |
