@@ -74,6 +74,12 @@ r12  B0           +18.7   0      +3.4      n/a       0      17,484   +139     53
 r12  B0           -26.3   n/a    +2.8      n/a       0      n/a      +1,170   f638bc9, 85 ps target, 10 passes; 3 pins at SS over 100 ps
 r12  B0 swaps     +5.5    n/a    +2.8      n/a       0      n/a      +51      3258e46, SLVT swaps on the routed database, 0 pins over
 r12  B0 sign-off  +5.5    0      +2.8      0         0      17,609   113,755  3258e46, recorded: ``SIGNOFF PASS fcrsp_sched_b0``, 29 passed; 1,218 touched (1.08%)
+r13  placement    n/a     n/a    n/a       n/a       n/a    n/a      n/a      RTL 9ccbccc, clean clone, flow of 5b1114e (A0 stages as at eac0c99); 95,957 synthesized cells
+r13  clock tree   +16.6   0      +9.2      n/a       n/a    n/a      106,238  same, 1,273 hold buffers, 9 min 51 s
+r13  global route +24.2   0      +9.4      0         n/a    n/a      112,863  same, 8 threads, 1 h 59 min, 6,239 slew and 231 hold buffers
+r13  last repair  +7.0    0      +10.0     0         n/a    n/a      n/a      same, 0 clock pins over 65 ps at SS after it, 14 slew violations left for the routed repair
+r13  detail route +0.2    0      +3.0      0         0      n/a      n/a      same, 14 threads, ended by itself after 10 passes, 1 h 22 min with the last repair
+r13  repair       +6.7    0      +8.4      n/a       0      17,566   113,386  same, 78 hold buffers, whole die routed in 8 passes, 1 h 19 min; finish and figures done, no sign-off yet
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.

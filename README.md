@@ -18,7 +18,8 @@ r9, tree stage of ac7ed08, later stages of 4cdd0f5), drawn by `make
 layout-image` (`LAYOUT_IMAGE_DB` set to that database): the sixteen macros in
 their row along the north edge with the channels between them, and the
 standard cells coloured by unit. Gates that synthesis renamed take the unit
-of most of their neighbours.
+of most of their neighbours. The same picture of r13, the current RTL's
+unsigned final database, is `runs/r13_final.png`.
 
 **Status: the current RTL is not yet laid out and signed off; release 1.0 is
 not marked.** Five faults seen at the block's ports were mended in the RTL of
@@ -34,9 +35,9 @@ r12 and B0 from it, are of the earlier RTL (216772a) and of B0's earlier
 flow, which routed the clock nets again. They are kept as the record of that
 design and are not the design of this commit.
 
-The current RTL is being laid out as run r13: `make final`, then `make
-signoff SIGNOFF_FLAGS=--record`, in a clean clone of eac0c99 (see Open
-items for how far it got).
+The current RTL was laid out as run r13 (`make final` in a clean clone with
+the A0 flow as at eac0c99) to its final database; `signoff` has not run on
+it yet (see Open items).
 
 The earlier sign-offs, of RTL 216772a: the whole `signoff` run on r12's
 final database (signoff 1.6d, run at 5f7e3a3, recorded in
@@ -122,29 +123,30 @@ A0_VARIANT=r12` on that database. Records: `runs/r12_route.rst`,
 
 ## Open items
 
-* Release 1.0 is not marked: it waits for one `make signoff` from a clean
-  checkout. That run (commit 53fe4cc, in a clean clone, `make signoff
-  SIGNOFF_FLAGS=--record`) rebuilt synthesis, floorplan and placement (the
-  placed database byte-identical to r12's), the tree stage (byte-identical
-  to r12's), the global route (its log line for line that of r12, its
-  database not byte-identical) and the detailed route (its first pass
-  64,106 markers against r12's 64,194, ended at 0), and was stopped in its
-  routed repair when the work was landed. Its A0 stages take about 4 h 45
-  min alone on the machine, and `signoff` and B0 add about 2 h 45 min, so
-  the whole target does not fit in one working session. A later session
-  can bring that clone to the current commit (the B0 scripts changed after
-  53fe4cc; nothing that the A0 stages read did) and run `make signoff`
-  again there, which should take up the flow at the routed repair, since
-  each ORFS stage is skipped when its database is newer than its inputs
-  (not tried). Then `signoff run --release` on each configuration.
-* Hand-off views: `make b0-views A0_VARIANT=r12` (at c98ab55) wrote all 31
-  files into `build/views/b0` beside the PASS verdict of B0's recorded run
-  (about 12 minutes beside that run's checks); its timing summary repeats
-  that run's setup and hold figures at every corner in both modes, and the
-  worst data pin is 1.3 ps inside 100 ps at SS. A0's were written from r12
-  beside its PASS verdict (`make views FLOW_VARIANT=r12`, 31 files in
-  `build/views/a0`, 13 min 40 s).
-* Routed hold at FF is +8.7 ps, under the 10 ps margin that the routed
+* The current RTL (9ccbccc) has no signed-off layout. Run r13 (record
+  `runs/r13_route.rst`) built it in a clean clone with the flow as at
+  eac0c99: synthesis (95,957 cells), placement, tree stage, global route,
+  detailed route (10 passes to no marker), the routed repair (whole die
+  routed again, 8 passes to no marker) and the finish, about 5 h 30 min.
+  The flow's own figures on its final database (functional SDC, extracted,
+  estimates): setup +6.7 ps at SS and +321.8 ps at FF, hold +17.7 ps at SS
+  and +8.4 ps at FF, clock pins at SS 65.5 ps worst, 113,386 cells, hold
+  cells 1.02% of cell area. `signoff` has not run on it, nor the project's
+  checks, so r13 is not signed off.
+  Next: `signoff` on r13's final database with `--record` and the project's
+  checks, then B0 from it with the flow that keeps A0's clock wires (not yet
+  run on the block), B0's sign-off and checks, the hand-off views of both,
+  and `signoff run --release` on each configuration. `make signoff
+  SIGNOFF_FLAGS=--record` does all of it from a clean checkout; its A0
+  stages took about 5 h 15 min on r13, and `signoff` and B0 add about
+  3 h, so it does not fit in one working session unless the build folder
+  survives between sessions.
+* Release 1.0 is not marked.
+* Hand-off views exist only of the earlier RTL (A0 r12 and B0 from it,
+  `make views FLOW_VARIANT=r12` and `make b0-views A0_VARIANT=r12`, 31 files
+  each, beside each configuration's PASS verdict); they are not of the
+  current design.
+* On r12, routed hold at FF is +8.7 ps, under the 10 ps margin that the routed
   repair works to (the repair reached +10.2 ps on its first extraction;
   the whole-die route after it read it again). With B0's 10 ps uncertainty
   A0 reads +3.7 ps at FF, and B0 ends at +2.8 ps there after its 18 hold
