@@ -14,10 +14,8 @@ and rest on the typical-only SRAM views: estimates.
 Synthesis to global route
 -------------------------
 
-Synthesis has 95,957 cells (r12: 95,146); the close queue of four
-outstanding closes and the first-beat check account for most of the
-difference. The floorplan check reads 55.3% utilization at the floorplan
-(target 53% within 3 points) and 16 chains (15 of 1,432 or 1,433 flops on
+Synthesis has 95,957 cells (r12: 95,146). The floorplan check reads 55.3%
+utilization at the floorplan (target 53% within 3 points) and 16 chains (15 of 1,432 or 1,433 flops on
 ``clk``, one of 181 on ``pclk``). Placement took about 28 minutes and the
 tree stage 9 min 51 s::
 

@@ -21,8 +21,8 @@ standard cells coloured by unit. Gates that synthesis renamed take the unit
 of most of their neighbours. The same picture of r13, the current RTL's
 unsigned final database, is `runs/r13_final.png`.
 
-**Status: the current RTL is not yet laid out and signed off; release 1.0 is
-not marked.** Five faults seen at the block's ports were mended in the RTL of
+**Status: the current RTL has no signed-off layout; release 1.0 is not
+marked.** Five faults seen at the block's ports were mended in the RTL of
 9ccbccc, each with a bench test that failed before (d3ed91c): a completion
 lost when its open waited behind another open, the ERSP completion entry in
 the wrong byte order, the credit count not taking `CREDIT_INIT` after
@@ -138,7 +138,7 @@ A0_VARIANT=r12` on that database. Records: `runs/r12_route.rst`,
   run on the block), B0's sign-off and checks, the hand-off views of both,
   and `signoff run --release` on each configuration. `make signoff
   SIGNOFF_FLAGS=--record` does all of it from a clean checkout; its A0
-  stages took about 5 h 15 min on r13, and `signoff` and B0 add about
+  stages took about 5 h 30 min on r13, and `signoff` and B0 add about
   3 h, so it does not fit in one working session unless the build folder
   survives between sessions.
 * Release 1.0 is not marked.
