@@ -238,19 +238,23 @@ read_routed_parasitics $spef
 b0_figures "A0"
 
 # CLOCK TREE
-# The tree is frozen and keeps its A0 wires. Its nets and the cells that drive
-# them are dont-touch, so that no repair buffers, resizes or removes them (the
-# SLVT swaps after the route skip them too). Registers and clock gates are
-# dont-use, so that no sink of the tree changes its master either, because a
-# dont-touch register stops the hold repair at its data pin (RSZ-3009).
+# The tree is frozen and keeps its A0 wires. Its nets and the buffers and
+# inverters that drive them are dont-touch, so that no repair buffers,
+# resizes or removes them (the SLVT swaps after the route skip them too).
+# Registers and clock gates are dont-use instead, so that no sink or gate of
+# the tree changes its master, because a dont-touch cell stops the repair at
+# its data pins: a dont-touch register stops the hold repair (RSZ-3009), and
+# on r13 a dont-touch clock gate stopped the slew repair of its scan-enable
+# net (RSZ-3006).
 set clock_nets [clock_nets $block]
 set clock_pins [dict create]
 dict for {name net} $clock_nets {
   $net setDoNotTouch 1
   dict set clock_pins $name [net_pins $net]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
     }
   }
 }
@@ -261,7 +265,7 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-utl::info FLW 997 "[dict size $clock_nets] clock nets and their drivers are dont-touch, registers and clock gates dont-use"
+utl::info FLW 997 "[dict size $clock_nets] clock nets and their buffers are dont-touch, registers and clock gates dont-use"
 
 # TRANSITION
 # The HB delay cells are kept for hold. As wire and slew buffers they cost 70

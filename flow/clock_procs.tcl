@@ -1,5 +1,5 @@
-# Procedures shared by the tree stage (cts_repair.tcl) and the last repair
-# before detailed routing (drt_prepare.tcl).
+# Procedures shared by the tree stage (cts_repair.tcl), the last repair
+# before detailed routing (drt_prepare.tcl) and the routed repair (eco.tcl).
 
 # The worst slew at the input pins that a clock buffer (output Y) or a clock
 # gate (output GCLK) drives
@@ -60,6 +60,76 @@ proc sink_box {sinks} {
   set ys [lmap sink $sinks {lindex $sink 2}]
   return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
                [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Sinks are parted recursively at the widest gap along the longer side of
+# their box until each part spans at most the limit.
+proc sink_groups {sinks limit} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  lassign [sink_box $sinks] width height
+  if {$width + $height <= $limit} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 0
+  set widest -1
+  for {set i 0} {$i < [llength $sorted] - 1} {incr i} {
+    set gap [expr {[lindex $sorted [expr {$i + 1}] $axis] - [lindex $sorted $i $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [sink_groups [lrange $sorted 0 $cut] $limit] \
+                 [sink_groups [lrange $sorted [expr {$cut + 1}] end] $limit]]
+}
+
+proc centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# The index of the group whose centre is nearest to x, y, and its distance
+proc nearest_group {groups x y} {
+  set nearest 0
+  set nearest_distance -1
+  set index 0
+  foreach group $groups {
+    lassign [centre $group] group_x group_y
+    set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+    incr index
+  }
+  return [list $nearest $nearest_distance]
+}
+
+# A copy of a clock buffer, fed from its input, takes a group of its sinks
+# and stands at x, y. Copy and net are named after the buffer and its net.
+proc copy_driver {block inst suffix group x y} {
+  set output [[$inst findITerm Y] getNet]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
+  set net [odb::dbNet_create $block "[$output getName]$suffix"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
 }
 
 # CLOCK CELL PADDING

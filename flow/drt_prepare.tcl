@@ -71,24 +71,6 @@ proc clock_leaves {block} {
   return $leaves
 }
 
-# A copy of a clock buffer, fed from its input, takes a group of its sinks
-# and stands at x, y. Copy and net are named after the buffer and its net.
-proc copy_driver {block inst suffix group x y} {
-  set output [[$inst findITerm Y] getNet]
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
-  set net [odb::dbNet_create $block "[$output getName]$suffix"]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $net
-  foreach sink $group {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-}
-
 # A tree node can also drive sinks of its own: on r9 ``clkbuf_leaf_48_clk``
 # drove three clock gates spread over 147 um besides two macro clock buffers
 # and a delay buffer, and the worst clock pin, 172.3 ps at SS, sat behind it
@@ -179,41 +161,6 @@ proc report_figures {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Sinks are parted recursively at the widest gap along the longer side of
-# their box until each part spans at most the limit.
-proc sink_groups {sinks limit} {
-  if {[llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  lassign [sink_box $sinks] width height
-  if {$width + $height <= $limit} {
-    return [list $sinks]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set cut 0
-  set widest -1
-  for {set i 0} {$i < [llength $sorted] - 1} {incr i} {
-    set gap [expr {[lindex $sorted [expr {$i + 1}] $axis] - [lindex $sorted $i $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $i
-    }
-  }
-  return [concat [sink_groups [lrange $sorted 0 $cut] $limit] \
-                 [sink_groups [lrange $sorted [expr {$cut + 1}] end] $limit]]
-}
-
-proc centre {sinks} {
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    incr sum_x [lindex $sink 1]
-    incr sum_y [lindex $sink 2]
-  }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-}
-
 # The group nearest the buffer keeps it, and the buffer moves to that group's
 # centre when it stands farther than the reach. Each other group gets a copy
 # of the buffer at its centre, fed from the same net.
@@ -224,18 +171,7 @@ proc place_leaf {block inst span_limit reach} {
   }
   lassign [$inst getLocation] buffer_x buffer_y
   set groups [sink_groups $sinks $span_limit]
-  set nearest 0
-  set nearest_distance -1
-  set index 0
-  foreach group $groups {
-    lassign [centre $group] x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-    if {$nearest_distance < 0 || $distance < $nearest_distance} {
-      set nearest $index
-      set nearest_distance $distance
-    }
-    incr index
-  }
+  lassign [nearest_group $groups $buffer_x $buffer_y] nearest nearest_distance
 
   set name [$inst getName]
   set changed 0

@@ -31,14 +31,30 @@ read_routed_parasitics $::env(RESULTS_DIR)/5_2_route.odb $spef
 report_tns
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
-if {![routed_figures "After detailed routing"]} {
+# The tree's buffer inputs are held 15 ps under B0's data limit of 100 ps,
+# which the tree must meet as A0 leaves it (see CLOCK TREE NETS below).
+source $::env(BLOCK_FLOW_DIR)/eco_procs.tcl
+source $::env(BLOCK_FLOW_DIR)/clock_procs.tcl
+set tree_slew_limit 85.0
+set slow_tree_buffers {}
+dict for {name net} [clock_nets $block] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set slew [leaf_slew $inst]
+      if {$slew > $tree_slew_limit} {
+        lappend slow_tree_buffers $inst $slew
+      }
+    }
+  }
+}
+
+if {![routed_figures "After detailed routing"] && $slow_tree_buffers eq {}} {
   utl::info FLW 941 "No repair needed after detailed routing"
   return
 }
 
 # REPAIR
-source $::env(BLOCK_FLOW_DIR)/eco_procs.tcl
-
 proc pin_list {net} {
   return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
@@ -61,6 +77,40 @@ set_dont_use $::env(DONT_USE_CELLS)
 set before [placement_snapshot $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
+
+# CLOCK TREE NETS
+# The last repair before detailed routing places each copy of a parted leaf
+# at its group's centre, fed from the net above, and judges that net no more.
+# On r13 one such net (clknet_5_23__leaf_clk, 25 buffer inputs on 275 um of
+# wire) read 210 ps at SS at a copy 144 um from its buffer, over sign-off's
+# 150 ps, and 18 pins of the tree read over B0's 100 ps, which B0 cannot mend
+# because it keeps A0's tree. Every net of the tree whose buffer inputs read
+# over the limit on the routed extraction is parted: its sinks are grouped
+# within 40 um, the group nearest its buffer stays, and every other group gets
+# a copy of the buffer, fed from the buffer's input and placed halfway between
+# the buffer and the group's centre, so that neither net carries the whole
+# distance. The estimate from placement read the same net at 127 ps, so the
+# result is judged on the extraction after the route.
+set tree_copies 0
+foreach {inst slew} $slow_tree_buffers {
+  set sinks [net_sinks [[$inst findITerm Y] getNet]]
+  lassign [$inst getLocation] buffer_x buffer_y
+  set groups [sink_groups $sinks [expr {40 * [$block getDbUnitsPerMicron]}]]
+  set nearest [lindex [nearest_group $groups $buffer_x $buffer_y] 0]
+  set index 0
+  foreach group $groups {
+    if {$index != $nearest} {
+      lassign [centre $group] x y
+      copy_driver $block $inst "_far$index" $group [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]
+      incr tree_copies
+    }
+    incr index
+  }
+  utl::info FLW 930 [format "%s: %d sinks in %d groups, worst %.1f ps at SS" \
+    [$inst getName] [llength $sinks] [llength $groups] $slew]
+}
+utl::info FLW 929 "[expr {[llength $slow_tree_buffers] / 2}] tree buffers with inputs over $tree_slew_limit ps at SS, $tree_copies copies for their far sinks"
+
 # New and split nets take estimates from placement (Steiner trees); every other
 # net keeps its extracted parasitics. r7's first repair ran new nets on
 # wire-load models (EST-0027). Global-route estimates were used next, and on
