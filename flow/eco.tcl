@@ -111,6 +111,36 @@ foreach {inst slew} $slow_tree_buffers {
 }
 utl::info FLW 929 "[expr {[llength $slow_tree_buffers] / 2}] tree buffers with inputs over $tree_slew_limit ps at SS, $tree_copies copies for their far sinks"
 
+# PORT BUFFERS
+# The placer stood the buffers of the xc_ outputs about 80 um from their
+# pins, beside the logic that feeds them. On r13 xc_xid[6] read 166 ps at SS
+# (limit 150 ps) on a 79 um wire, which a larger buffer barely helps (BUFx8:
+# 141 ps) and which repair_design left as it was. A port buffer whose output
+# reads over the slew repair's target (120 ps, 20% under the limit) moves
+# halfway to its pin, so that the net before it takes half of the wire, and
+# the slew repair below can still buffer that net.
+set port_slew_limit 120.0
+set moved_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"
+      || [get_property [get_ports [$bterm getName]] slew_max] <= $port_slew_limit} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set pin [$bterm getBBox]
+      lassign [$inst getLocation] buffer_x buffer_y
+      $inst setLocation [expr {([$pin xMin] + $buffer_x) / 2}] [expr {([$pin yMin] + $buffer_y) / 2}]
+      $inst setPlacementStatus PLACED
+      utl::info FLW 928 [format "%s: %s moves halfway to its pin" [$bterm getName] [$inst getName]]
+      incr moved_ports
+    }
+  }
+}
+utl::info FLW 927 "$moved_ports port buffers over $port_slew_limit ps at SS moved toward their pins"
+
 # New and split nets take estimates from placement (Steiner trees); every other
 # net keeps its extracted parasitics. r7's first repair ran new nets on
 # wire-load models (EST-0027). Global-route estimates were used next, and on

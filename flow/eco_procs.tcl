@@ -12,14 +12,14 @@ proc placement_snapshot {block} {
   return $snapshot
 }
 
-# Cells that are neither new nor resized are locked while the detailed placer
-# runs, so that only new and resized cells move.
+# Cells that are neither new, moved nor resized are locked while the
+# detailed placer runs, so that only the changed cells move.
 proc legalize_changed {block before} {
   set unchanged {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
