@@ -119,8 +119,9 @@ allow, and every control output sampled at least once. The testbench prints
 each output with its samples and unknown samples, and marks a data output that
 was never qualified as not exercised rather than passed.
 
-Failure case: ``tests/cases/xcheck_lost_reset.tcl`` follows ``xc_valid`` back
-through buffers to its register and opens that register's D pin in a copy of
+Failure case: ``tests/cases/xcheck_lost_reset.tcl`` finds the frame
+builder's ``return_valid`` register, which drives ``xc_valid`` through a gate
+with the internal core reset, by its name and opens its D pin in a copy of
 the database, so the register never leaves the unknown state.
 ``xcheck-fails`` passes only if ``xc_valid`` is reported unknown. It looks for
 ``xc_valid`` by name, so that the case passes only on the fault that it puts

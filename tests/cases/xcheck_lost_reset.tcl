@@ -2,29 +2,21 @@ read_db $::env(CHECKS_DB)
 set block [ord::get_db_block]
 
 # XC_VALID REGISTER WITHOUT ITS DATA INPUT
-# The register is found from the port back through buffers and inverters. With
-# D open it never leaves the unknown state, as a register without reset would
-# if its next state depended on itself.
-set net [[$block findBTerm xc_valid] getNet]
-while 1 {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+# The output is the frame builder's return_valid register gated by the
+# internal core reset, so the register is found by its name. With D open it
+# never leaves the unknown state, as a register without reset would if its
+# next state depended on itself.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match {u_frame_builder.return_valid*} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    lappend registers $inst
   }
-  if {$driver eq ""} {
-    utl::error FLW 971 "[$net getName] has no driver"
-  }
-  set master [[$driver getMaster] getName]
-  if {[$driver findITerm D] ne "NULL"} {
-    break
-  }
-  if {![regexp {^(BUF|HB|INV)} $master]} {
-    utl::error FLW 972 "xc_valid is driven by [$driver getName] ($master), not by a register"
-  }
-  set net [[$driver findITerm A] getNet]
 }
+if {[llength $registers] != 1} {
+  utl::error FLW 972 "[llength $registers] registers named u_frame_builder.return_valid, expected 1"
+}
+set driver [lindex $registers 0]
+set master [[$driver getMaster] getName]
 [$driver findITerm D] disconnect
 puts "opened D of [$driver getName] ($master)"
 
