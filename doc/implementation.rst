@@ -248,6 +248,21 @@ Flow settings
   guides (``ECO_ROUTE_ALL``), since the incremental route of the changed
   nets stopped on pins of untouched cells without an access point
   (``DRT-1231``) on r7 and at each of four starts on r11.
+  From 36752ff the routed repair also parts any net of the clock tree whose
+  buffer inputs read over 85 ps at SS on the extraction, and it runs for
+  such a net even when nothing else misses. The sinks are grouped within
+  40 um, and every group beyond the one nearest the buffer gets a copy of the
+  buffer, fed from its input and placed halfway to the group. The last
+  repair before detailed routing places its leaf copies at their groups and
+  never judges the net that feeds them, and on r13 such a net read 210 ps at
+  a copy 144 um from its buffer. The 85 ps keeps 15 ps under B0's data limit,
+  which the tree must meet as A0 leaves it.
+  An output port that reads over the slew repair's target (120 ps) also has
+  its buffer moved halfway to its pin, and the moved and new cells are
+  legalized with the rest locked. The placer had stood the buffers of the
+  ``xc_`` outputs about 80 um from their pins, and on r13 ``xc_xid[6]`` read
+  166 ps at SS on a wire that a larger buffer barely shortened and that
+  ``repair_design`` left as it was.
 * Last repair before detailed routing (``PRE_DETAIL_ROUTE_TCL``,
   ``flow/drt_prepare.tcl``), on global-route estimates: first the clock
   gates, since a larger gate or a gate's copy loads the leaf that feeds it.
@@ -285,8 +300,10 @@ Flow settings
   (``flow/b0_eco.tcl``). The clock nets keep their A0 wires. The detailed
   router neither rips up nor rewrites a FIXED wire, so their wires are FIXED
   for the route and ROUTED again after it. Through the repair the clock nets
-  and their drivers are dont-touch, and registers and clock gates dont-use,
-  so that no pin of the tree changes. After the fill stage,
+  and their buffers and inverters are dont-touch, and registers and clock
+  gates dont-use, so that no pin of the tree changes. A clock gate itself is
+  not dont-touch, because the repair could then not buffer its enable or
+  scan-enable net (``RSZ-3006`` on r13). After the fill stage,
   ``flow/b0_routed.tcl`` swaps cells to their SLVT twin of the same
   footprint on the routed database, so no wire changes: the cells of
   paths under 5 ps of setup slack (leaving alone cells with a pin under
