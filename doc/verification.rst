@@ -83,8 +83,9 @@ Checks
    * - Answers
      - Every completion accepted 3 or more cycles after its open's second
        beat, with an open row of a login below ``LOGINS``, makes exactly one
-       frame. The one-bank patterns list every such completion still without
-       a frame once the link has been idle for 100 cycles
+       frame. The one-bank patterns and the completions behind a waiting
+       open list every such completion still without a frame once the link
+       has been idle for 100 cycles
    * - Order
      - Frames of one login in one bank leave in acceptance order
    * - Credit
@@ -182,8 +183,7 @@ Runs
 ----
 
 The cycle counts are ``clk`` cycles of one run on the RTL with ``LOGINS`` at
-48, 118,996 in all. The sign-off bench check reported 4.3 s of simulation for
-the whole set.
+48, 142,018 in all.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +241,12 @@ the whole set.
        fill the bank's write queue, with two opens back to back behind them
        and the second completed 3 cycles after its second beat (2 to 5 in the
        last 12 rounds). The same mix drawn at random, 50 rounds each in
-       banks 5 and 2
-     - 16,865
+       banks 5 and 2. Then, for each bank held, four completions at one a
+       cycle fill its write queue while a frame of it ends, an open of it
+       waits behind them (``xo_ready`` must fall under a third open), and an
+       open of each other bank in turn follows, completed 3 to 8 cycles after
+       its second beat. ``DROP_STATE`` must not move
+     - 40,887
    * - ``errors``
      - Duplicates 1, 2, 3 and 20 cycles apart, completions after the close
        and for a row never opened, IDs of 2048 and more (one aliasing an open
@@ -488,6 +492,12 @@ What is not covered
   specification leaves free. Ratios are never changed under traffic.
 * Scan shift mode. ``scan_en`` stays 0, and ``test_mode`` is raised only
   around the two resets at the end of the ``apb`` run.
+* Of the completions behind a waiting open of another bank, only those
+  3 cycles after their open's second beat meet that open still waiting (on
+  the RTL before 9ccbccc all 56 were lost, and none at 4 to 8 cycles). The
+  hit depends on the cycle at which the held frame is let go, and the
+  ``xo_ready`` check shows only that the first open waited, not for how
+  long, so a change of pipeline timing could end the hit unseen.
 * Completion back-pressure comes only from the ``banks``, ``single`` and
   ``pool`` runs, and open back-pressure mainly from ``banks`` and ``single``.
   The ``gaps`` run never holds ``cpl_ready`` or ``xo_ready`` low.

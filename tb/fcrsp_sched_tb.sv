@@ -1826,9 +1826,80 @@ module fcrsp_sched_tb;
     settle_exchanges(ys, answered_before, $sformatf("random traffic in bank %0d", bank));
   endtask
 
+  // Four completions at one a cycle take every slot of the held bank's write
+  // queue, so that an open of that bank waits assembled in the open port. An
+  // open of another bank follows it, and its completion comes 3 to 8 cycles
+  // after its second beat, one offset a round, with each other bank in turn.
+  // xo_ready must fall under a third open behind them, which shows that the
+  // first one waited.
+  task automatic completion_behind_waiting_open(int held);
+    int burst [$];
+    int staged [$];
+    int ys [$];
+    int first;
+    int second;
+    int third;
+    int stalls_before;
+    int answered_before;
+    longint at;
+    answered_before = cpl_answered;
+    for (int behind = 0; behind < 8; behind++) begin
+      if (behind == held) continue;
+      burst.delete();
+      staged.delete();
+      for (int i = 0; i < 6; i++) begin
+        staged.push_back(open_only(rnd_range(0, 15), K_ZERO, held));
+        for (int j = 0; j < 4; j++) burst.push_back(open_only(rnd_range(0, 15), K_ZERO, held));
+      end
+      foreach (burst[i]) wait_open(burst[i]);
+      foreach (staged[i]) wait_open(staged[i]);
+
+      for (int offset = 3; offset <= 8; offset++) begin
+        // a lost completion leaves the link idle and is reported when settling
+        while (in_frame || mac_valid || (model.outstanding != 0 && cycle - last_eof_edge < 40)) @(negedge clk);
+
+        // A frame of the held bank waits at the MAC and ends during the burst,
+        // so that its close also takes a slot ahead of the waiting open. Without
+        // that close the open is written before a completion 3 cycles after the
+        // second beat is looked up.
+        mac_mode = R_LOW;
+        complete(staged[offset - 3]);
+        while (!mac_valid) @(negedge clk);
+
+        at = cycle + 6;
+        for (int j = 0; j < 4; j++) complete(burst[4 * (offset - 3) + j], at + longint'(j));
+        first  = open_only(rnd_range(0, 15), K_MIX, held, at + 2, at + 3);
+        second = open_only(rnd_range(0, 15), K_MIX, behind, at + 4, at + 5);
+        third  = open_only(rnd_range(0, 15), K_MIX, behind, at + 6, at + 7);
+        complete(second, 0, offset);
+        complete(first, 0, 6);
+        complete(third, 0, 6);
+        stalls_before = xo_stalls;
+
+        // The mode is changed after a rising edge, so that the driver's next
+        // falling edge raises mac_ready for the edge at.
+        while (cycle < at - 2) @(negedge clk);
+        @(posedge clk);
+        mac_mode = R_HIGH;
+
+        wait_inputs_done();
+        if (xo_stalls == stalls_before)
+          fail($sformatf("xo_ready never fell behind the open of exchange 0x%0h, so it did not wait for bank %0d",
+                         first, held));
+        ys.push_back(first);
+        ys.push_back(second);
+        ys.push_back(third);
+      end
+      foreach (staged[i]) ys.push_back(staged[i]);
+      foreach (burst[i]) ys.push_back(burst[i]);
+    end
+    settle_exchanges(ys, answered_before, $sformatf("completions behind a waiting open of bank %0d", held));
+  endtask
+
   bit background_apb = 1'b0;
 
   task automatic test_banks();
+    int drop_before;
     bring_up(32, 8'h0B);
     program_shared(0, 16, 3, 6);
     restart_core();
@@ -1875,6 +1946,11 @@ module fcrsp_sched_tb;
     opens_behind_opens(0, 40);
     one_bank_random(5, 50);
     one_bank_random(2, 50);
+
+    // completions in another bank behind a waiting open
+    drop_before = model.drop_state;
+    for (int held = 0; held < 8; held++) completion_behind_waiting_open(held);
+    apb_check(A_DROP_STATE, 32'(drop_before), 32'h0000_FFFF, "DROP_STATE after the completions behind a waiting open");
   endtask
 
   task automatic test_errors();
