@@ -175,10 +175,12 @@ VDD (18.3 mV at bank 7), at the macros at both ends of the row. The present
 grid, with both layers every 10.8 um, gave 2.35% and 2.06% on the r6
 placement (an estimate).
 
-On r6 sign-off the bench workload drew 77.7 mW at TT, of which 64.1 mW was in
-the 16 macros. The chip must therefore:
+On r13 sign-off (the RTL of 9ccbccc) the bench workload drew 81.6 mW at TT,
+and the drop was 2.36% on VSS (16.5 mV at exchange bank 0's macro) and
+2.07% on VDD. On r6 the macros took 64.1 mW of the total. The chip must
+therefore:
 
-* budget at least 77.7 mW for each instance under that workload, 311 mW for
+* budget at least 81.6 mW for each instance under that workload, 327 mW for
   the four, and more where its traffic is heavier than the bench's,
 * keep the drop from its bumps down to the feed points within its own share,
   because it adds to the block's 3% on each rail,

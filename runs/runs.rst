@@ -79,7 +79,10 @@ r13  clock tree   +16.6   0      +9.2      n/a       n/a    n/a      106,238  sa
 r13  global route +24.2   0      +9.4      0         n/a    n/a      112,863  same, 8 threads, 1 h 59 min, 6,239 slew and 231 hold buffers
 r13  last repair  +7.0    0      +10.0     0         n/a    n/a      n/a      same, 0 clock pins over 65 ps at SS after it, 14 slew violations left for the routed repair
 r13  detail route +0.2    0      +3.0      0         0      n/a      n/a      same, 14 threads, ended by itself after 10 passes, 1 h 22 min with the last repair
-r13  repair       +6.7    0      +8.4      n/a       0      17,566   113,386  same, 78 hold buffers, whole die routed in 8 passes, 1 h 19 min; finish and figures done, no sign-off yet
+r13  repair       +6.7    0      +8.4      n/a       0      17,566   113,386  same, 78 hold buffers, whole die routed in 8 passes, 1 h 19 min
+r13  sign-off     +6.7    0      +8.4      0         0      17,567   n/a      d9dba74, recorded: ``SIGNOFF FAIL`` on electrical, 4 pins over 150 ps at SS (3 clock buffer inputs, ``xc_xid[6]``)
+r13  repair       +13.3   0      +0.6      n/a       0      17,573   113,437  c676a6f on the same routed database, 4 tree nets parted, 1 port buffer moved, 116 hold buffers, 8 passes, 1 h 30 min
+r13  sign-off     +13.3   0      +0.6      0         0      17,574   n/a      c676a6f, recorded: ``SIGNOFF PASS``, 28 passed
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -123,4 +126,8 @@ before its repair, and its repair row the stage's figure after its route
 (flow SDC); the repair row's area and cells are from ``make figures``
 (``runs/r12_route.rst``). The r11 B0 trial row is read as r7's (``runs/r11_route.rst``). The r12 B0 rows are the B0 script's figures on B0's own extraction (B0 constraints: setup at SS, hold at FF); their cell figure is the cells added, resized or moved by the repair, or swapped by the swaps stage; the first row's area is ``signoff``'s (``runs/b0_r12.rst``). The r11 clock tree row
 is the fourth tree stage of ``runs/r11_clock_tree.rst`` (hold at FF from
-``make figures``), on one thread.
+``make figures``), on one thread. The first r13 sign-off's figures were
+recorded in ``runs/signoff.csv`` and then replaced there by the second's.
+The second r13 repair row takes its slack from ``make figures`` (functional
+SDC); the stage's own figure with the flow SDC read -1.8 ps of hold
+(``runs/r13_route.rst``).
