@@ -31,8 +31,9 @@ read_routed_parasitics $::env(RESULTS_DIR)/5_2_route.odb $spef
 report_tns
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
-# The tree's buffer inputs are held 15 ps under B0's data limit of 100 ps,
-# which the tree must meet as A0 leaves it (see CLOCK TREE NETS below).
+# The tree's buffer inputs are judged against 85 ps, 15 ps under B0's data
+# limit of 100 ps, which the tree must meet as A0 leaves it (see CLOCK TREE
+# NETS below).
 source $::env(BLOCK_FLOW_DIR)/eco_procs.tcl
 source $::env(BLOCK_FLOW_DIR)/clock_procs.tcl
 set tree_slew_limit 85.0
@@ -89,8 +90,8 @@ global_route -start_incremental
 # within 40 um, the group nearest its buffer stays, and every other group gets
 # a copy of the buffer, fed from the buffer's input and placed halfway between
 # the buffer and the group's centre, so that neither net carries the whole
-# distance. The estimate from placement read the same net at 127 ps, so the
-# result is judged on the extraction after the route.
+# distance. The estimate from placement read the same net at 127 ps, so only
+# the extraction after the route shows what the parting gained.
 set tree_copies 0
 foreach {inst slew} $slow_tree_buffers {
   set sinks [net_sinks [[$inst findITerm Y] getNet]]
