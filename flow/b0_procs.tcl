@@ -133,8 +133,10 @@ proc swap_drivers_to_slvt {} {
       if {[dict exists $clock_pins $name]} {
         continue
       }
+      # get_nets takes no port (STA-0100 on r13's B0), and the net of an
+      # output port carries the port's name.
       set pin [get_pins -quiet $name]
-      set net [expr {$pin ne "" ? [get_nets -of_objects $pin] : [get_nets -of_objects [get_ports $name]]}]
+      set net [expr {$pin ne "" ? [get_nets -of_objects $pin] : [get_nets $name]}]
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set cell [get_cells -of_objects $driver]
         set cell_name [get_full_name $cell]
