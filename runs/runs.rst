@@ -83,6 +83,9 @@ r13  repair       +6.7    0      +8.4      n/a       0      17,566   113,386  sa
 r13  sign-off     +6.7    0      +8.4      0         0      17,567   n/a      d9dba74, recorded: ``SIGNOFF FAIL`` on electrical, 4 pins over 150 ps at SS (3 clock buffer inputs, ``xc_xid[6]``)
 r13  repair       +13.3   0      +0.6      n/a       0      17,573   113,437  c676a6f on the same routed database, 4 tree nets parted, 1 port buffer moved, 116 hold buffers, 8 passes, 1 h 30 min
 r13  sign-off     +13.3   0      +0.6      0         0      17,574   n/a      c676a6f, recorded: ``SIGNOFF PASS``, 28 passed
+r13  B0 repair    +11.8   n/a    +5.0      n/a       n/a    n/a      +1,234   c676a6f, ``make b0``, clock gates not dont-touch (36752ff), estimates after legalization
+r13  B0           +10.8   n/a    +3.4      n/a       0      n/a      +1,234   same, 2,633 clock nets keep their A0 wires, 8 passes, 1 h 55 min; 6 pins at SS over 100 ps
+r13  B0 swaps     +10.8   n/a    +3.4      n/a       0      n/a      n/a      2a19a15, SLVT swaps; ``xc_xid[5]`` 112.8 ps and ``xc_xid[10]`` 105.7 ps at SS left over 100 ps
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.
@@ -130,4 +133,5 @@ is the fourth tree stage of ``runs/r11_clock_tree.rst`` (hold at FF from
 recorded in ``runs/signoff.csv`` and then replaced there by the second's.
 The second r13 repair row takes its slack from ``make figures`` (functional
 SDC); the stage's own figure with the flow SDC read -1.8 ps of hold
-(``runs/r13_route.rst``).
+(``runs/r13_route.rst``). The r13 B0 rows are read as r12's
+(``runs/b0_r13.rst``).

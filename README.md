@@ -19,7 +19,7 @@ to that database): the sixteen macros in their row along the north edge with
 the channels between them, and the standard cells coloured by unit. Gates
 that synthesis renamed take the unit of most of their neighbours.
 
-**Status: A0 of the current RTL is signed off; B0 from it is not yet; release
+**Status: A0 of the current RTL is signed off; B0 from it is not; release
 1.0 is not marked.** Run r13 laid out the RTL of 9ccbccc, in which five
 faults seen at the block's ports were mended, each with a bench test that
 failed before (d3ed91c). The whole `signoff run signoff/fcrsp_sched.toml
@@ -33,10 +33,12 @@ of r13, after the routed repair of eac0c99, failed on slew at three clock
 buffer inputs and one output port. The routed repair now parts slow nets of
 the clock tree and moves a slow port's buffer toward its pin (36752ff,
 c676a6f), and only that stage and the finish ran again (record
-`runs/r13_route.rst`). B0 from r13 with the flow that keeps A0's clock wires
-(a3adf88, with clock gates no longer dont-touch from 36752ff) is running and
-has no result here yet. Every timing, power and IR figure rests on the
-typical-only SRAM views and is an estimate.
+`runs/r13_route.rst`). B0 from r13 is not signed off: it ran with the flow
+that keeps A0's clock wires (all 2,633 clock nets kept their wires through
+its whole-die route), but after its route and threshold swaps two output
+ports, `xc_xid[5]` (112.8 ps at SS) and `xc_xid[10]` (105.7 ps), stay over
+B0's 100 ps slew limit (record `runs/b0_r13.rst`). Every timing, power and
+IR figure rests on the typical-only SRAM views and is an estimate.
 
 The earlier sign-offs, of RTL 216772a, are the record of that design and
 not of this commit: A0 run r12 (`SIGNOFF PASS fcrsp_sched: 28 passed`, run
@@ -69,8 +71,9 @@ across levels is needed.
 A0 figures are from the recorded whole `signoff` run on r13's final
 database (run at c676a6f, `SIGNOFF PASS`) unless the cell names another
 source; the figures of `make checks` are from the same database. The bench
-rows are of the current RTL and bench. B0 from r13 has no figures yet; the
-signed-off B0 of the earlier RTL is described in `runs/b0_r12.rst`. Records:
+rows are of the current RTL and bench. B0 from r13 is not signed off and
+has no column (`runs/b0_r13.rst`); the signed-off B0 of the earlier RTL is
+described in `runs/b0_r12.rst`. Records:
 `runs/r13_route.rst`, `runs/runs.rst`.
 
 | Target | Limit | A0 (r13, RTL 9ccbccc) | Run |
@@ -104,27 +107,36 @@ signed-off B0 of the earlier RTL is described in `runs/b0_r12.rst`. Records:
 
 ## Open items
 
-* B0 from r13 is not signed off: it was running when this was written
-  (`make b0` in the same clone, repair done with no clock pin and no data
-  pin over 100 ps on estimates, whole-die route with the clock wires
-  FIXED under way). Still to do: its sign-off and checks, the hand-off
-  views of A0 and B0 (`make views`, `make b0-views`) and `signoff run
-  --release` on each configuration. `make signoff SIGNOFF_FLAGS=--record`
-  does all of it from a clean checkout; its A0 stages took about 5 h 30
-  min on r13 with the routed repair once, and `signoff` and B0 add about
-  3 h, so it does not fit in one working session unless the build folder
-  survives between sessions.
+* B0 from r13 is not signed off. Its buffers of `xc_xid[5]` and `xc_xid[10]`
+  stand about 80 um from their pins, as the placer left every `xc_` port
+  buffer, and after B0's route the two ports read 112.8 and 105.7 ps at SS
+  against B0's 100 ps; B0's repair had made their buffers larger and SLVT,
+  which its placement estimate read under its target. B0 may add cells but
+  move none, so the mend is either a new buffer on such a port net in B0's
+  repair, or a lower threshold for the port step of A0's routed repair (now
+  120 ps), which would need A0's routed repair, its sign-off and B0 again.
+  Its sign-off (without `--record`) failed `electrical` on exactly these two
+  ports, with `frozen`, `slack` and `lvs` passing, and had not ended when
+  this was written. Still to do after the mend: B0's sign-off and checks,
+  the B0 views (`make b0-views`) and `signoff run --release` on the B0
+  configuration. `make signoff SIGNOFF_FLAGS=--record` does all of it from a
+  clean checkout; its A0 stages took about 5 h 30 min on r13 with the routed
+  repair once, and `signoff` and B0 add about 3 h, so it does not fit in one
+  working session unless the build folder survives between sessions.
 * The A0 of r13 was not built by one `make final` from a clean checkout:
   the stages up to the detailed route ran with the flow of eac0c99, and
-  only the routed repair and the finish with that of c676a6f. The later
-  commits move three procedures of `flow/drt_prepare.tcl` into
+  only the routed repair and the finish with that of c676a6f. 36752ff
+  moved three procedures of `flow/drt_prepare.tcl` into
   `flow/clock_procs.tcl` without changing them, so a rebuild is expected
   to give the same database, but none was made.
 * Release 1.0 is not marked.
-* Hand-off views exist only of the earlier RTL (A0 r12 and B0 from it,
-  `make views FLOW_VARIANT=r12` and `make b0-views A0_VARIANT=r12`, 31 files
-  each, beside each configuration's PASS verdict); they are not of the
-  current design.
+* Hand-off views of A0 r13 were made (`make views` in the clone at
+  c676a6f: 31 files beside the PASS verdict of r13's sign-off, timing
+  summary as in the table); views are not kept in the repository, and B0
+  has none of the current design.
+  `signoff run --release` on A0 was started in the clone beside the B0
+  runs and had not ended when this was written; release 1.0 needs both
+  configurations.
 * Routed hold at FF on r13 is +0.6 ps, far under the 10 ps margin that the
   routed repair works to. The repair met hold on placement estimates for
   the 127 nets that it changed, and its whole-die route moved it (r12:
