@@ -75,17 +75,34 @@ Sign-off
 --------
 
 ``make b0-signoff JOBS=12`` at 2a19a15 in the clone, without ``--record``,
-since the run was known to fail on the two ports. The classes that had ended
-when this was written::
+since the run was known to fail on the two ports::
 
-  PASS  frozen       6 of 6 items passed, 545 s
   FAIL  electrical   7 of 13 items passed, 686 s
         fail slew/func/SS: 2 pins over; worst xc_xid[5] 0.1128 ns (at most 0.1), xc_xid[10] 0.1057 ns (at most 0.1)
-        fail slew/func/FF: 2 pins over; worst xc_xid[5] 0.1036 ns (at most 0.1), xc_xid[10] 0.1014 ns (at most 0.1)
-  PASS  slack        36 of 36 items passed, 704 s
-  PASS  lvs          7 of 7 items passed, 756 s
+  FAIL  drc          3 of 4 items passed, 1491 s
+        fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (134.70, 40.02) in fcrsp_sched; stock blocks have none
+  FAIL  routing      5 of 7 items passed, 1594 s
+        fail rules/Corner_Spacing/M3: 1 in build/signoff_b0/routing/violations.txt: _079285_ and clknet_4_8_0_pclk at 134.703 40.022 um
+        fail rules/Corner_Spacing/M4: 3 in build/signoff_b0/routing/violations.txt: _014074_ and clock_gate_split_net_765 at 78.883 23.220 um, _051403_ and u_frame_builder.g_rsn[17].u_clock_gate.u_icg_part_net at 78.743 22.260 um, net41834 and net41930 at 163.471 42.036 um
+  FAIL  record       20 of 21 items passed, 0 s
+        fail wire_length_um: 1.0409e+06, recorded as 1.0058e+06 (within 2.01e+04)
+  SIGNOFF FAIL fcrsp_sched_b0 (not signed off): 26 passed; failed: routing, drc, electrical, record
 
-Also passed by then: lock, size, design, placement, structure, grid, bench,
-coverage, crossings, equiv, macros, parasitics, corners. The rest of the
-run and B0's own checks (``b0-checks``, ``b0-checks-fail-cases``) had not
-ended, so B0 from r13 has no verdict, and it is not signed off.
+Besides the two ports, four corner-to-corner spacing violations remain
+that the detailed router did not count (it ended with no marker). Three
+of them are between a new signal wire and a kept clock wire, which the
+router took as FIXED, so the router's spacing check against FIXED wires
+is the first suspect; not yet traced. The fourth is between two signal
+nets. The ``record`` item compares with the figures recorded for the
+earlier B0 (r12) and fails on the new design's wire length. ``frozen``,
+``slack``, ``lvs``, ``power``, ``gatesim`` and the other classes pass.
+
+``make b0-touched`` (part of ``b0-signoff``) on the same database::
+
+  TOUCHED 1208 added, 32 resized, 0 moved, 0 removed
+  TOUCHED 1240 of 113497 A0 instances without fill and taps, 1.09% (at most 3%)
+  TOUCHED 2633 clock nets compared, 0 with wires that differ from A0, 0 missing in B0
+  TOUCHED: PASS
+
+The rest of the B0 checks had not ended when this was written. B0 from
+r13 is not signed off.

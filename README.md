@@ -37,7 +37,8 @@ c676a6f), and only that stage and the finish ran again (record
 that keeps A0's clock wires (all 2,633 clock nets kept their wires through
 its whole-die route), but after its route and threshold swaps two output
 ports, `xc_xid[5]` (112.8 ps at SS) and `xc_xid[10]` (105.7 ps), stay over
-B0's 100 ps slew limit (record `runs/b0_r13.rst`). Every timing, power and
+B0's 100 ps slew limit, and its sign-off also finds four corner-to-corner
+spacing violations, three beside kept clock wires (record `runs/b0_r13.rst`). Every timing, power and
 IR figure rests on the typical-only SRAM views and is an estimate.
 
 The earlier sign-offs, of RTL 216772a, are the record of that design and
@@ -116,8 +117,11 @@ described in `runs/b0_r12.rst`. Records:
   repair, or a lower threshold for the port step of A0's routed repair (now
   120 ps), which would need A0's routed repair, its sign-off and B0 again.
   Its sign-off (without `--record`) failed `electrical` on exactly these two
-  ports, with `frozen`, `slack` and `lvs` passing, and had not ended when
-  this was written. Still to do after the mend: B0's sign-off and checks,
+  ports, and `drc` and `routing` on four corner-to-corner spacing
+  violations that the detailed router did not count, three of them between
+  a new signal wire and a kept (FIXED) clock wire; `frozen`, `slack`,
+  `lvs` and the rest pass, and `b0-touched` finds all 2,633 clock nets'
+  wires equal to A0's. Still to do after the mend: B0's sign-off and checks,
   the B0 views (`make b0-views`) and `signoff run --release` on the B0
   configuration. `make signoff SIGNOFF_FLAGS=--record` does all of it from a
   clean checkout; its A0 stages took about 5 h 30 min on r13 with the routed
