@@ -107,9 +107,11 @@ reset pin is bounded by one core period (1,136 ps) to the first stage of its
 synchronizer. In ``shift`` the tester holds ``rst_n`` high, and ``presetn``
 has the 4 ns budget.
 
-Every input is registered at its pin, and every output comes from a register,
-except ``mac_ready`` and ``xc_ready``, which reach the output registers' load
-enables through one gate level. Inputs are timed as driven by a
+Every input is registered at its pin, except ``mac_ready`` and ``xc_ready``,
+which reach the output registers' load enables through one gate level. Every
+output comes from a register; ``mac_valid``, ``xc_valid``, ``cpl_ready`` and
+``xo_ready`` pass one gate with the internal core reset, and ``apb_pready``
+one with the internal APB reset. Inputs are timed as driven by a
 ``BUFx4_ASAP7_75t_L`` and outputs into 5 fF.
 
 Scan
@@ -216,9 +218,10 @@ with B0's own models and parasitics.
 
 On r12 (``runs/b0_r12.rst``) B0 added 1,140 cells (1,122 slew buffers and
 18 hold delay cells) and resized 78 (51 of them swapped to their SLVT twin
-on the routed database), 1.08% of A0's instances, and routed every signal
-net again, so its wires and parasitics differ from A0's everywhere, while
-its pins, outline, macros and clock tree are A0's. Under B0's limits its
+on the routed database), 1.08% of A0's instances, and routed every net
+again, clock nets included, so its wires, parasitics and clock insertion
+delays differ from A0's; its pins, outline, macros and the tree's cells and
+places are A0's. Under B0's limits its
 functional-mode figures on its own extraction are setup +5.5 ps at SS and
 hold +18.4 ps at SS and +2.8 ps at FF, with no data pin over 100 ps
 (estimates, typical-only SRAM views). A chip that holds B0 to A0's looser
