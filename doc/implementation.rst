@@ -303,7 +303,18 @@ Flow settings
   and their buffers and inverters are dont-touch, and registers and clock
   gates dont-use, so that no pin of the tree changes. A clock gate itself is
   not dont-touch, because the repair could then not buffer its enable or
-  scan-enable net (``RSZ-3006`` on r13). After the fill stage,
+  scan-enable net (``RSZ-3006`` on r13). After the fill stage, the routed
+  ECO (``flow/b0_route_eco.tcl``) mends two things that only the route
+  shows: an output port over the slew repair's target whose buffer stands
+  more than 30 um from its pin gets a second buffer of the same cell
+  halfway to the pin (on r13's B0 the resized buffers of ``xc_xid[5]`` and
+  ``xc_xid[10]``, about 80 um from their pins, read 112.8 and 105.7 ps at
+  SS on the route); and the signal nets of every marker that the detailed
+  router's own check (``flow/b0_markers.tcl``, in a session of its own,
+  about 23 GB) finds between two nets on the finished database lose their
+  wires and are routed again with the clock wires FIXED, in at most two
+  rounds (on r13's B0 the route ended at 0 markers, and sign-off found four
+  corner spacings, three of them beside a kept clock wire). Then
   ``flow/b0_routed.tcl`` swaps cells to their SLVT twin of the same
   footprint on the routed database, so no wire changes: the cells of
   paths under 5 ps of setup slack (leaving alone cells with a pin under

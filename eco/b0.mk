@@ -81,16 +81,27 @@ b0-guides-fails:
 	grep '^GUIDES' $(B0_CHECKS_OUT)/cases/guides_b0_unguided_net.log
 	echo "guides rejects the net without a guide"
 
-# After the fill stage, the threshold swaps on the routed database
-# (flow/b0_routed.tcl) write 5_route.odb, and the finish reads it. b0-swaps
-# runs them again on a B0 fill database. The swaps take paths under 5 ps of
-# setup slack and leave alone cells with a pin under 10 ps of hold slack.
+# After the fill stage, the routed ECO (flow/b0_route_eco.tcl) adds port
+# buffers and routes again the nets of the router's spacing markers, and
+# writes 5_3_b0_eco.odb. b0-route-eco runs it again on a B0 fill database.
+.PHONY: b0-route-eco
+b0-route-eco:
+	test -f $(B0_RESULTS)/5_3_fillcell.odb && test -f $(B0_RESULTS)/5_3_b0.spef
+	rm -f $(B0_RESULTS)/5_3_b0_eco.* $(B0_RESULTS)/5_route.odb $(B0_RESULTS)/6_*
+	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_ROUTE_THREADS=$(B0_ROUTE_THREADS) FLOW_VARS=$(B0_OBJECTS)/vars.tcl \
+	  $(OPENROAD_BATCH) -log $(B0_LOGS)/5_3_b0_route_eco.log flow/b0_route_eco.tcl
+	test -f $(B0_RESULTS)/5_3_b0_eco.odb && test -f $(B0_RESULTS)/5_3_b0_eco.spef
+
+# The threshold swaps on the routed database (flow/b0_routed.tcl) then write
+# 5_route.odb, and the finish reads it. b0-swaps runs them again on a routed
+# ECO database. The swaps take paths under 5 ps of setup slack and leave
+# alone cells with a pin under 10 ps of hold slack.
 B0_SWAP_SETUP_MARGIN ?= 5
 B0_SWAP_HOLD_GUARD   ?= 10
 
 .PHONY: b0-swaps
 b0-swaps:
-	test -f $(B0_RESULTS)/5_3_fillcell.odb && test -f $(B0_RESULTS)/5_3_b0.spef
+	test -f $(B0_RESULTS)/5_3_b0_eco.odb && test -f $(B0_RESULTS)/5_3_b0_eco.spef
 	rm -f $(B0_RESULTS)/5_route.odb $(B0_RESULTS)/6_*
 	B0_SWAP_SETUP_MARGIN=$(B0_SWAP_SETUP_MARGIN) B0_SWAP_HOLD_GUARD=$(B0_SWAP_HOLD_GUARD) FLOW_VARS=$(B0_OBJECTS)/vars.tcl \
 	  $(OPENROAD_BATCH) -log $(B0_LOGS)/5_4_b0_swaps.log flow/b0_routed.tcl
@@ -101,6 +112,7 @@ b0-swaps:
 b0: b0-start
 	B0_DETAILED_ROUTE=1 $(ORFS_B0) do-5_3_fillcell
 	grep 'FLW-097' $(B0_LOGS)/5_3_fillcell.log
+	$(MAKE) --no-print-directory b0-route-eco
 	$(MAKE) --no-print-directory b0-swaps
 
 # CHECKS

@@ -135,12 +135,7 @@ proc slew_score {driver target} {
   set net [get_nets -of_objects $driver]
   set worst 0.0
   foreach load [concat [get_pins -of_objects $net] [get_ports -quiet -of_objects $net]] {
-    utl::redirectStringBegin
-    report_slews $load
-    set report [utl::redirectStringEnd]
-    foreach {match rise fall} [regexp -all -inline {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $report] {
-      set worst [expr {max($worst, $rise, $fall)}]
-    }
+    set worst [expr {max($worst, [worst_slew $load])}]
   }
   return [expr {min($target - $worst, 0.0)}]
 }
@@ -198,28 +193,6 @@ proc unrouted_nets {block} {
     }
   }
   return $nets
-}
-
-proc net_pins {net} {
-  return [lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] \
-                        [lmap bterm [$net getBTerms] {$bterm getName}]]]
-}
-
-# Every clock net must have its A0 pins, and none of its cells may be new,
-# moved or resized, or its kept wires would no longer meet them.
-proc check_clock_tree {block clock_pins before label} {
-  set changed [changed_cells $block $before]
-  dict for {name pins} $clock_pins {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [net_pins $net] ne $pins} {
-      utl::error FLW 996 "$label changed the pins of clock net $name"
-    }
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        utl::error FLW 996 "$label changed [[$iterm getInst] getName] on clock net $name"
-      }
-    }
-  }
 }
 
 # A0 FIGURES
@@ -340,18 +313,11 @@ if {!$::env(B0_DETAILED_ROUTE)} {
 # route does. The clock nets keep their A0 wires. The detailed router rips up
 # and rewrites every wire but a FIXED one, so they are FIXED for the route,
 # ROUTED again after it and compared with their A0 sequence.
-set kept [dict create]
-dict for {name net} $clock_nets {
-  if {[$net getWire] ne "NULL"} {
-    dict set kept $name [wire_sequence $net]
-  }
-}
+set kept [clock_wire_sequences $clock_nets]
 if {$::env(B0_ROUTE_ALL)} {
   strip_signal_wires $block B0_ROUTE_ALL $kept
 }
-foreach name [dict keys $kept] {
-  set_wire_type [$block findNet $name] FIXED
-}
+set_clock_wires $block $kept FIXED
 
 set_thread_count $::env(B0_ROUTE_THREADS)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_b0_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -366,18 +332,8 @@ if {![design_is_routed]} {
 set_thread_count $::env(NUM_CORES)
 
 check_clock_tree $block $clock_pins $before "The B0 route"
-set moved {}
-dict for {name sequence} $kept {
-  set net [$block findNet $name]
-  set_wire_type $net ROUTED
-  if {[wire_sequence $net] ne $sequence} {
-    lappend moved $name
-  }
-}
-if {$moved ne {}} {
-  utl::error FLW 998 "[llength $moved] clock nets lost their A0 wires in the B0 route, first [lrange $moved 0 4]"
-}
-utl::info FLW 999 "[dict size $kept] clock nets keep their A0 wires"
+set_clock_wires $block $kept ROUTED
+compare_clock_wires $block $kept "the B0 route"
 
 # B0 FIGURES
 set database $::env(RESULTS_DIR)/5_3_b0.odb

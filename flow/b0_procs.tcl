@@ -1,6 +1,26 @@
 # B0 PROCEDURES
-# Shared by the B0 repair before the whole-die route (b0_eco.tcl) and the
-# threshold swaps on the routed database after it (b0_routed.tcl).
+# Shared by the B0 repair before the whole-die route (b0_eco.tcl), the
+# routed ECO after it (b0_route_eco.tcl) and the threshold swaps on the routed
+# database (b0_routed.tcl).
+
+# ROUTED SESSION
+# The routed ECO and the swaps open B0's routed database in a session of
+# their own, on its extraction and the flow SDC, with the flow's dont-use list.
+proc open_routed_b0 {database spef} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $library
+    }
+  }
+  read_db $database
+  source $::env(LAYER_PARASITICS_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  read_routed_parasitics $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+  set_propagated_clock [all_clocks]
+}
 
 # ROUTED PARASITICS
 # Extraction rewrites the wires' encoding, which the detailed router then
@@ -33,6 +53,18 @@ proc slew_violations {corner} {
     lappend violations [list $pin $limit $slew]
   }
   return $violations
+}
+
+# The worst slew of a pin or port over both transitions and every corner
+proc worst_slew {object} {
+  utl::redirectStringBegin
+  report_slews $object
+  set report [utl::redirectStringEnd]
+  set worst 0.0
+  foreach {match rise fall} [regexp -all -inline {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $report] {
+    set worst [expr {max($worst, $rise, $fall)}]
+  }
+  return $worst
 }
 
 proc clock_net_pins {} {
@@ -75,6 +107,61 @@ proc resizable {cell} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && ![$master isSequential] && [$master getType] eq "CORE"
                 && ![string match ICG* [$master getName]] && ![$inst isDoNotTouch]}]
+}
+
+# CLOCK TREE
+proc net_pins {net} {
+  return [lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] \
+                        [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+# Every clock net must have its A0 pins, and none of its cells may be new,
+# moved or resized, or its kept wires would no longer meet them.
+proc check_clock_tree {block clock_pins before label} {
+  set changed [changed_cells $block $before]
+  dict for {name pins} $clock_pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_pins $net] ne $pins} {
+      utl::error FLW 996 "$label changed the pins of clock net $name"
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        utl::error FLW 996 "$label changed [[$iterm getInst] getName] on clock net $name"
+      }
+    }
+  }
+}
+
+# The clock nets keep their A0 wires through every B0 route. The detailed
+# router rips up and rewrites every wire but a FIXED one, so they are FIXED
+# for a route, ROUTED again after it and compared with their sequence before.
+proc clock_wire_sequences {clock_nets} {
+  set kept [dict create]
+  dict for {name net} $clock_nets {
+    if {[$net getWire] ne "NULL"} {
+      dict set kept $name [wire_sequence $net]
+    }
+  }
+  return $kept
+}
+
+proc set_clock_wires {block kept type} {
+  foreach name [dict keys $kept] {
+    set_wire_type [$block findNet $name] $type
+  }
+}
+
+proc compare_clock_wires {block kept label} {
+  set moved {}
+  dict for {name sequence} $kept {
+    if {[wire_sequence [$block findNet $name]] ne $sequence} {
+      lappend moved $name
+    }
+  }
+  if {$moved ne {}} {
+    utl::error FLW 998 "[llength $moved] clock nets lost their A0 wires in $label, first [lrange $moved 0 4]"
+  }
+  utl::info FLW 999 "[dict size $kept] clock nets keep their A0 wires through $label"
 }
 
 # THRESHOLD SWAPS ON THE ROUTED DATABASE

@@ -8,24 +8,13 @@
 # endpoints below zero, on long nets that the repair had buffered) and left
 # 3 data pins at SS over 100 ps. Each round is judged on the SPEF of the
 # route, read again, and a round that makes setup or hold worse and below
-# zero at any corner is undone. The database is written as 5_route.odb, in
-# the place of the flow's copy of the fill stage's database.
+# zero at any corner is undone. They start from the routed ECO's database
+# (b0_route_eco.tcl) and write 5_route.odb, in the place of the flow's copy
+# of the fill stage's database.
 source $::env(FLOW_VARS)
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
 source $::env(BLOCK_FLOW_DIR)/b0_procs.tcl
-set spef $::env(RESULTS_DIR)/5_3_b0.spef
-read_routed_parasitics $spef
-set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/5_3_b0_eco.spef
+open_routed_b0 $::env(RESULTS_DIR)/5_3_b0_eco.odb $spef
 b0_figures "Routed B0"
 
 proc corner_slacks {} {

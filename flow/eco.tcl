@@ -205,48 +205,8 @@ if {$::env(ECO_ROUTE_ALL)} {
 
 write_db $::env(RESULTS_DIR)/5_3_eco_unrouted.odb
 
-# The detailed router can stop on a pin of an untouched net that has lost its
-# access point (DRT-1231, r7's first routed repair: a scan enable pin of
-# u_frame_builder, with no new or moved cell within 30 um in its row). The
-# nets of that pin's cell then lose their wires too, and routing starts
-# again, at most five times. On r7 this did not mend it: the fourth start
-# stopped on the same pin as the third (runs/r7_routed_repair.rst).
-proc route_with_access_retry {block route_args} {
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log $::env(LOG_DIR)/5_3_eco_route_$attempt.log
-    set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
-    set stream [open $route_log]
-    set output [read $stream]
-    close $stream
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$pins eq {} || $attempt > 5} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        utl::error FLW 949 "No cell for the pin without access point: $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      utl::warn FLW 945 "Attempt $attempt: $pin had no access point; the nets of [$inst getName] are routed again"
-    }
-  }
-}
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
-route_with_access_retry $block $route_args
+route_with_access_retry $block $route_args 5_3_eco_route
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args

@@ -2,7 +2,8 @@
 # (flow/b0_eco.tcl): a snapshot of every cell's master, location and
 # orientation, legalization of changed cells only, and the cells that changed
 # between two snapshots. The clock-tree procedures serve B0 and its check
-# scripts/touched.tcl.
+# scripts/touched.tcl. Both routed stages and B0's routed ECO
+# (flow/b0_route_eco.tcl) route with the access retry at the end.
 
 proc placement_snapshot {block} {
   set snapshot [dict create]
@@ -298,5 +299,102 @@ proc set_wire_type {net type} {
   }
   if {!$same} {
     utl::error FLW 995 "The wire of [$net getName] could not be encoded again as $type without other change"
+  }
+}
+
+# DETAILED ROUTE WITH ACCESS RETRY
+# The detailed router can stop on a pin of an untouched net that has lost its
+# access point (DRT-1231, r7's first routed repair: a scan enable pin of
+# u_frame_builder, with no new or moved cell within 30 um in its row). On r7
+# the nets of that pin's cell lost their wires and routing started again, and
+# the fourth start stopped on the same pin as the third
+# (runs/r7_routed_repair.rst). On r13's B0 routed ECO the pin (the
+# scan-enable pin of u_rsp_linker.app_len[4], an M2 strap under six M3 wires
+# of other nets) stopped the route with and without fill cells, while the
+# whole-die route, with no signal wire present, had found its access. So
+# every signal net with a wire on M1 to M3 over the pin's cell loses it too,
+# besides the cell's own nets, and routing starts again, at most five times.
+# Nets named in kept (B0's clock nets) keep their wires.
+proc nets_over_cells {block insts kept} {
+  set boxes [lmap inst $insts {$inst getBBox}]
+  set nets [dict create]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set point [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $kept [$net getName]]} {
+      continue
+    }
+    $paths begin [$net getWire]
+    while {![dict exists $nets [$net getName]] && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $point]} {
+        set shape [odb::dbWirePathShape_shape_get $point]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set layer [[expr {$via eq "NULL" ? [$shape getVia] : $via}] getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > 3} {
+          continue
+        }
+        foreach box $boxes {
+          if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax]
+              && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc route_with_access_retry {block route_args log_name {kept {}}} {
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(LOG_DIR)/${log_name}_$attempt.log
+    set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
+    set stream [open $route_log]
+    set output [read $stream]
+    close $stream
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$pins eq {} || $attempt > 5} {
+      error $message
+    }
+    set insts {}
+    foreach {line pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 949 "No cell for the pin without access point: $pin"
+      }
+      lappend insts $inst
+    }
+    set nets [nets_over_cells $block $insts $kept]
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
+            && ![dict exists $kept [$net getName]]} {
+          lappend nets $net
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    foreach {line pin} $pins {
+      utl::warn FLW 945 "Attempt $attempt: $pin had no access point"
+    }
+    utl::warn FLW 902 "Attempt $attempt: [llength $nets] nets on or over [llength $insts] cells are routed again"
   }
 }

@@ -1,0 +1,275 @@
+# B0 ROUTED ECO
+# Runs on B0's routed database with fill (5_3_fillcell.odb) and its
+# extraction, before the threshold swaps, and mends what only the route shows
+# and only new wires can mend:
+# - Output ports over the slew target whose buffer stands far from its pin.
+#   On r13's B0 the repair resized the buffers of xc_xid[5] and xc_xid[10]
+#   (to BUFx8 and BUFx16f SLVT, about 80 um from their pins) on placement
+#   estimates that read them under target, and the route read 112.8 and
+#   105.7 ps at SS, over B0's 100 ps. The resize had taken xc_xid[5] from
+#   131.4 ps only to 112.8 ps: the wire, not the drive, sets these slews. Such
+#   a port gets a second buffer of the same cell halfway between its buffer
+#   and its pin (B0 may add cells), as A0's routed repair moves its port
+#   buffers halfway.
+# - Spacing markers of the detailed router's own check between two nets. On
+#   r13's B0 the route ended at 0 markers, and the router's check of the
+#   finished database found corner spacings on M3 and M4, three of them
+#   between a new signal wire and a clock wire kept FIXED from A0. The signal
+#   nets of every marker between two nets lose their wires and are routed
+#   again around a blockage on the marker, with the clock wires FIXED, at
+#   most twice.
+# The result is 5_3_b0_eco.odb and its extraction, which the threshold swaps
+# (b0_routed.tcl) read.
+source $::env(FLOW_VARS)
+source $::env(BLOCK_FLOW_DIR)/b0_procs.tcl
+source $::env(BLOCK_FLOW_DIR)/eco_procs.tcl
+
+set input $::env(RESULTS_DIR)/5_3_fillcell.odb
+set output $::env(RESULTS_DIR)/5_3_b0_eco.odb
+
+# MARKERS
+# The router's check runs in a session of its own (b0_markers.tcl). Its
+# report is read back block by block; a block that does not read as a type,
+# its sources and a box stops the stage, as does a count that differs from
+# the one the check printed.
+proc router_markers {database label} {
+  set report $::env(REPORTS_DIR)/5_3_b0_eco_markers_$label.rpt
+  set output [exec env MARKERS_DB=$database MARKERS_REPORT=$report \
+    openroad -no_init -no_splash -threads $::env(B0_ROUTE_THREADS) -exit \
+    $::env(BLOCK_FLOW_DIR)/b0_markers.tcl 2>@ stderr]
+  if {![regexp {MARKERS (\d+)} $output -> printed]} {
+    utl::error FLW 912 "The router's check of $database printed no marker count"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach block [lrange [split [string map [list "violation type: " \x01] $text] \x01] 1 end] {
+    if {![regexp {^([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)\s*$} \
+          $block -> type sources x0 y0 x1 y1 layer]} {
+      utl::error FLW 913 "Unread block in $report: $block"
+    }
+    set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]]
+    lappend markers [list $type $layer $nets [list $x0 $y0 $x1 $y1]]
+  }
+  if {[llength $markers] != $printed} {
+    utl::error FLW 914 "$report holds [llength $markers] markers, the check printed $printed"
+  }
+  return [lsort -unique $markers]
+}
+
+# Markers between two or more nets, neither a supply, and the signal nets of
+# each that are not clock nets and so may be routed again
+proc spacing_markers {block markers clock_nets} {
+  set mended {}
+  foreach marker $markers {
+    set nets [lindex $marker 2]
+    if {[llength $nets] < 2} {
+      continue
+    }
+    set signals {}
+    set supply 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 915 "No net $name of the marker $marker"
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        set supply 1
+      } elseif {![dict exists $clock_nets [$net getName]]} {
+        lappend signals $net
+      }
+    }
+    if {!$supply} {
+      lappend mended [list $marker $signals]
+    }
+  }
+  return $mended
+}
+
+proc route_b0_eco {block kept round} {
+  set_clock_wires $block $kept FIXED
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_b0_eco_drc_$round.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  route_with_access_retry $block $route_args 5_3_b0_eco_route_$round $kept
+  for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 916 "Nets are left unrouted after the B0 routed ECO"
+  }
+  set_clock_wires $block $kept ROUTED
+  compare_clock_wires $block $kept "the B0 routed ECO, round $round"
+}
+
+set_thread_count $::env(B0_ROUTE_THREADS)
+set markers [router_markers $input routed]
+open_routed_b0 $input $::env(RESULTS_DIR)/5_3_b0.spef
+set block [ord::get_db_block]
+b0_figures "Routed B0"
+
+set clock_nets [clock_nets $block]
+set clock_pins [dict create]
+dict for {name net} $clock_nets {
+  dict set clock_pins $name [net_pins $net]
+}
+set kept [clock_wire_sequences $clock_nets]
+
+# The fill cells go while cells are added, legalized and routed, and come
+# back after the route, in the flow's order. A first run on r13's B0 that
+# placed them before the route stopped in it on the scan-enable pin of an
+# untouched register (u_rsp_linker.app_len[4], SDFHx1) without an access
+# point (DRT-1231); none of its nets had lost its wires.
+remove_fillers
+set before [placement_snapshot $block]
+global_route -start_incremental
+
+# PORT BUFFERS
+# The target is the slew repair's: the data limit of the B0 constraints (the
+# limit of the worst slew check) less B0_SLEW_MARGIN percent. A buffer closer
+# than 30 um to its pin gains little from a second one.
+utl::redirectStringBegin
+report_check_types -max_slew
+set report [utl::redirectStringEnd]
+if {![regexp {\n\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+} $report -> slew_limit]} {
+  utl::error FLW 917 "No slew limit in the slew report: $report"
+}
+set target [expr {$slew_limit * (1.0 - $::env(B0_SLEW_MARGIN) / 100.0)}]
+set dbu [$block getDbUnitsPerMicron]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set slew [worst_slew [get_ports [$bterm getName]]]
+  if {$slew <= $target} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    set distance [expr {(abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y)) / double($dbu)}]
+    if {![string match BUF* $master] || $distance <= 30.0} {
+      utl::warn FLW 918 [format "%s reads %.1f ps, over the %.1f ps target; its driver %s (%s) is %.1f um from the pin and gets no second buffer" \
+        [$bterm getName] $slew $target [$inst getName] $master $distance]
+      continue
+    }
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [get_nets [$net getName]] \
+      -location [list [expr {($pin_x + $buffer_x) / 2.0 / $dbu}] [expr {($pin_y + $buffer_y) / 2.0 / $dbu}]] \
+      -buffer_name [$inst getName]_port -net_name [$net getName]_port
+    lappend port_nets [$bterm getNet]
+    utl::info FLW 919 [format "%s: %.1f ps, %s (%s) %.1f um from its pin; a second %s halfway" \
+      [$bterm getName] $slew [$inst getName] $master $distance $master]
+  }
+}
+utl::info FLW 922 "[llength $port_nets] output ports over $target ps get a second buffer"
+
+legalize_changed $block $before
+check_clock_tree $block $clock_pins $before "The B0 routed ECO"
+set changed [changed_cells $block $before]
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set touched [expr {$net in $port_nets}]
+  foreach iterm [$net getITerms] {
+    if {!$touched && [dict exists $changed [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+utl::info FLW 923 "[dict size $changed] cells added or moved, $stripped nets lose their wires"
+global_route -end_incremental -allow_congestion
+write_db $::env(RESULTS_DIR)/5_3_b0_eco_unrouted.odb
+
+# SPACING MARKERS
+# Round by round: the signal nets of every marker between two nets lose their
+# wires, a routing blockage covers the marker's box on its layer for the
+# route, the die is routed again with the clock wires FIXED, the blockages go,
+# and the router's check reads the written database again. Without the
+# blockage the router laid a rerouted net as before wherever its check during
+# routing did not see the marker: on r13's B0 a first round without them left
+# 25 of the 109 markers in place, among them the corner spacing between
+# _079285_ and the kept clock wire of clknet_4_8_0_pclk that sign-off had
+# found. A marker between two clock nets cannot be mended here and is
+# reported.
+proc marker_blockages {block mended} {
+  set dbu [$block getDbUnitsPerMicron]
+  set blockages {}
+  foreach entry $mended {
+    lassign $entry marker signals
+    if {$signals eq {}} {
+      continue
+    }
+    set layer [[ord::get_db_tech] findLayer [lindex $marker 1]]
+    if {$layer eq "NULL"} {
+      utl::error FLW 903 "No layer [lindex $marker 1] for the marker $marker"
+    }
+    lassign [lmap value [lindex $marker 3] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    # A box of no width or height (an end-of-line keep-out) gets one unit.
+    if {$x1 <= $x0} {
+      set x1 [expr {$x0 + 1}]
+    }
+    if {$y1 <= $y0} {
+      set y1 [expr {$y0 + 1}]
+    }
+    lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  return $blockages
+}
+
+for {set round 1} {1} {incr round} {
+  set mended [spacing_markers $block $markers $clock_nets]
+  set nets [dict create]
+  foreach entry $mended {
+    lassign $entry marker signals
+    utl::info FLW 924 "Round $round: [lindex $marker 0] on [lindex $marker 1] between [join [lindex $marker 2] { and }] at [lindex $marker 3]"
+    foreach net $signals {
+      dict set nets [$net getName] $net
+    }
+  }
+  utl::info FLW 925 "Round $round: [llength $mended] markers between two nets, [dict size $nets] signal nets routed again"
+  if {$round > 2 || ($round > 1 && $mended eq {})} {
+    break
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set blockages [marker_blockages $block $mended]
+  route_b0_eco $block $kept $round
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  write_db $output
+  set markers [router_markers $output round$round]
+}
+if {$mended ne {}} {
+  utl::warn FLW 926 "[llength $mended] markers between two nets are left after the B0 routed ECO"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+write_db $output
+
+# B0 FIGURES
+extract_routed $output $::env(RESULTS_DIR)/5_3_b0_eco.spef
+read_routed_parasitics $::env(RESULTS_DIR)/5_3_b0_eco.spef
+b0_figures "After the B0 routed ECO"
