@@ -84,11 +84,18 @@ b0-guides-fails:
 # After the fill stage, the routed ECO (flow/b0_route_eco.tcl) adds port
 # buffers and routes again the nets of the router's spacing markers, and
 # writes 5_3_b0_eco.odb. b0-route-eco runs it again on a B0 fill database.
+# Each of its routes ends after 8 passes: on r13's B0 two trials had 420
+# and 439 markers from the fifth pass on and the same at the 19th, at one to
+# two minutes a pass, markers that the loaded routed database held from its
+# first pass. The whole-die routes of A0 and B0 reached 0 in 8 passes.
+B0_ECO_ROUTE_ITERATIONS ?= 8
+
 .PHONY: b0-route-eco
 b0-route-eco:
 	test -f $(B0_RESULTS)/5_3_fillcell.odb && test -f $(B0_RESULTS)/5_3_b0.spef
 	rm -f $(B0_RESULTS)/5_3_b0_eco.* $(B0_RESULTS)/5_route.odb $(B0_RESULTS)/6_*
-	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_ROUTE_THREADS=$(B0_ROUTE_THREADS) FLOW_VARS=$(B0_OBJECTS)/vars.tcl \
+	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_ROUTE_THREADS=$(B0_ROUTE_THREADS) B0_ECO_ROUTE_ITERATIONS=$(B0_ECO_ROUTE_ITERATIONS) \
+	  FLOW_VARS=$(B0_OBJECTS)/vars.tcl \
 	  $(OPENROAD_BATCH) -log $(B0_LOGS)/5_3_b0_route_eco.log flow/b0_route_eco.tcl
 	test -f $(B0_RESULTS)/5_3_b0_eco.odb && test -f $(B0_RESULTS)/5_3_b0_eco.spef
 

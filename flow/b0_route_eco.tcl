@@ -93,7 +93,7 @@ proc spacing_markers {block markers clock_nets} {
 proc route_b0_eco {block kept round} {
   set_clock_wires $block $kept FIXED
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_b0_eco_drc_$round.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+    -droute_end_iter $::env(B0_ECO_ROUTE_ITERATIONS) -verbose 1]
   route_with_access_retry $block $route_args 5_3_b0_eco_route_$round $kept
   for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
     repair_antennas
