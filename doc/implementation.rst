@@ -312,9 +312,15 @@ Flow settings
   SS on the route); and the signal nets of every marker that the detailed
   router's own check (``flow/b0_markers.tcl``, in a session of its own,
   about 23 GB) finds between two nets on the finished database lose their
-  wires and are routed again with the clock wires FIXED, in at most two
-  rounds (on r13's B0 the route ended at 0 markers, and sign-off found four
-  corner spacings, three of them beside a kept clock wire). Then
+  wires and are routed again around a routing blockage on each marker's box,
+  with the clock wires FIXED, in at most two rounds (on r13's B0 the route
+  ended at 0 markers, and sign-off found four corner spacings, three of them
+  beside a kept clock wire; without the blockages a trial laid 25 of the 109
+  markers again as before). The detailed router stopped there once on a
+  register's pin without an access point (``DRT-1231``), an M2 strap under
+  M3 wires of other nets, so its access retry also strips every signal net
+  with a wire on M1 to M3 over the failing cell, and never a kept clock
+  wire. Then
   ``flow/b0_routed.tcl`` swaps cells to their SLVT twin of the same
   footprint on the routed database, so no wire changes: the cells of
   paths under 5 ps of setup slack (leaving alone cells with a pin under

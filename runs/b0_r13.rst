@@ -1,5 +1,5 @@
-B0 from r13: clock wires kept, two ports over the B0 slew limit
-===============================================================
+B0 from r13: clock wires kept, and the routed ECO after the route
+=================================================================
 
 B0 ran on r13's signed-off final database (the routed repair of c676a6f) in
 the same clean clone: ``make b0`` at c676a6f, with B0's flow that keeps
@@ -106,3 +106,85 @@ earlier B0 (r12) and fails on the new design's wire length. ``frozen``,
 
 The rest of the B0 checks had not ended when this was written. B0 from
 r13 is not signed off.
+
+Routed ECO
+----------
+
+``flow/b0_route_eco.tcl`` (86cffbd) runs between B0's route and its
+swaps, on the fill stage's database and its extraction. It was run in the
+clone on the same B0 route, ``make b0-route-eco``.
+
+Its check of the routed database with the detailed router's own check
+(``flow/b0_markers.tcl``: four strips, 205 s for the whole die in one piece
+and 23 GB in strips) found 728 markers, 109 of them between two nets,
+among them all four that sign-off had named. Sign-off judges the rest as
+stock; the stage cannot tell them apart and takes every marker between two
+nets. Fourteen output ports read over the 85 ps target with their buffer
+more than 30 um from the pin (``xc_xid[0-3,5,7,9,10]``, ``xc_valid``,
+``mac_data[23,42,48,59,60]``, 85.3 to 112.9 ps) and got a second buffer.
+
+The stage was started five times. The first judged the ports by the
+timer's port slew property, which read 3 of them over the target, and was
+stopped for the worst slew of the timing report, which the repair uses.
+The second, with the fill cells placed again before the route, met in the
+route::
+
+  [ERROR DRT-1231] Pin u_rsp_linker.app_len\[4\]$_DFF_P_/SE does not have access point
+
+and was stopped, since the access retry would have stripped that
+register's clock net too; the third, with the fill cells placed after the
+route, met the same pin and was stopped. None of that register's nets had
+lost its wires. The pin is an M2 strap under six M3 wires of other nets;
+the whole-die route, with no signal wire present, had found its access.
+The fourth, with the access retry stripping the nets over the cell (11
+nets) and never a clock wire, routed on its second attempt. That trial, without blockages, took the markers between two nets from 109
+to 33: 84 went, 8 were new, and 25 stayed in place, among them the corner
+spacing between ``_079285_`` and ``clknet_4_8_0_pclk`` (M3, 134.694
+40.019) that sign-off had named. The rerouted nets were laid as before
+where the router's check during routing did not see the marker. From
+86cffbd each marker's box carries a routing blockage while its nets are
+routed again. The fourth start's second round was stopped. The fifth
+start, with the blockages, was stopped in its first round's route at the
+19th pass, which had held 439 markers from the fifth; from 928c096 each
+route of the stage ends after 8 passes.
+
+The sixth start ran at 928c096. Its first round met ``DRT-1231`` on the same
+pin, stripped the 11 nets over the cell and routed on its second attempt
+(passes ``1745 504 496 441 439 439 439 439``), and every clock net kept its
+A0 wires. The router's check of the result found 9 markers between two
+nets where there had been 109: 108 of the 109 were gone, among them all
+four that sign-off had named; the one left is between two clock nets
+(``u_frame_builder.g_rsn[17].rsn_clk`` and ``g_rsn[30].rsn_clk``, M4, A0's
+own wires, which sign-off of A0 and of B0 passed), and 8 were new: four
+corner spacings, three end-of-line keep-outs of one pair of nets, and one
+short on M2 between ``_050726_`` and the kept clock wire of
+``clock_gate_split_net_816``. The second round routed the 10 signal nets
+of the 9 markers again around blockages (passes ``477 449 446 445 445 445
+445 445``), and the clock wires were kept again. The router's check then
+left 6 markers between two nets::
+
+  [INFO FLW-0924] Round 3: Short on M2 between _050726_ and clock_gate_split_net_816 at 69.7810 19.9260 69.8270 19.9440
+  [INFO FLW-0924] Round 3: Short on M2 between _050726_ and clock_gate_split_net_816 at 69.7860 19.9260 69.8270 19.9440
+  [INFO FLW-0924] Round 3: Corner Spacing on M4 between net31960 and net43291 at 88.2290 37.8960 88.2610 37.9200
+  [INFO FLW-0924] Round 3: Corner Spacing on M4 between net31960 and net43291 at 90.1730 37.8960 90.1810 37.9200
+  [INFO FLW-0924] Round 3: Corner Spacing on M4 between net50230 and u_frame_builder.g_rsn\[39\].rsn_clk at 75.8750 5.9760 75.9130 6.0000
+  [INFO FLW-0924] Round 3: Corner Spacing on M4 between u_frame_builder.g_rsn\[17\].rsn_clk and u_frame_builder.g_rsn\[30\].rsn_clk at 73.4330 9.9600 73.4360 9.9840
+  [WARNING FLW-0926] 6 markers between two nets are left after the B0 routed ECO
+  [INFO FLW-0970] After the B0 routed ECO at SS: setup WNS 10.9 ps, hold WNS 20.0 ps, 2 data pins and 0 clock pins over the slew limit, worst 101.8 ps
+  [INFO FLW-0970] After the B0 routed ECO at FF: setup WNS 323.3 ps, hold WNS 3.3 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
+
+The stage took 1 h 12 min. No output port is over 100 ps any more; the two
+pins left (``_098405_/B`` 101.8 ps, ``_101203_/B`` 101.0 ps) are the ones
+that the swaps had mended before. The short is the stage's own: the
+rerouted net ``_050726_`` reaches pin ``_110398_/B`` (AND4x1) through a
+via from M1 and an M2 segment (69.786 to 69.822 um, y 19.926 to 19.944)
+that lies on the M2 wire of ``clock_gate_split_net_816`` (68.256 to 69.930
+um on the same track), which is FIXED. The blockage on the marker's box did
+not move it, so the router takes that pin's access as given, without
+regard to a FIXED wire over it, and cannot mend what it then lays. The
+same blindness to FIXED wires beside a pin's access is the first suspect
+for the markers beside clock wires that the whole-die route left; it is
+not proved. A B0 route that keeps A0's clock wires needs the router to see
+them at pin access, or the pins under kept clock wires to be reached
+another way; neither is done.
+

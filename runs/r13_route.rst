@@ -225,3 +225,22 @@ The procedures that B0 now uses to keep A0's clock wires
 2,620 clock nets found in 2.2 s, their wire sequences read in 2.0 s, every
 wire typed FIXED in 6.3 s and ROUTED again in 8.3 s, with 0 sequences
 differing from the originals. No B0 run used them on the block yet.
+
+Release run
+-----------
+
+``signoff run signoff/fcrsp_sched.toml --release -j 3`` on the same final
+database, in the clean clone at 70457ff (the A0 build of c676a6f; between
+them the bench gained the banks run's completion behind a waiting open,
+bd2ff9f, and the flow changed only in comments and B0's swaps), 4,960 s on a
+machine shared with B0's routed ECO::
+
+  PASS  routing      6 of 6 items passed, 2818 s
+  PASS  drc          3 of 3 items passed, 4793 s
+  PASS  mutants      2 of 2 items passed, 4960 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS fcrsp_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every class passed; with ``record`` it compares its figures with the
+recorded second r13 sign-off, and they agree within their bands.

@@ -19,27 +19,36 @@ to that database): the sixteen macros in their row along the north edge with
 the channels between them, and the standard cells coloured by unit. Gates
 that synthesis renamed take the unit of most of their neighbours.
 
-**Status: A0 of the current RTL is signed off; B0 from it is not; release
-1.0 is not marked.** Run r13 laid out the RTL of 9ccbccc, in which five
-faults seen at the block's ports were mended, each with a bench test that
-failed before (d3ed91c). The whole `signoff run signoff/fcrsp_sched.toml
---record` on r13's final database (signoff 1.6d, run at c676a6f in a clean
-clone, recorded in `runs/signoff.csv`) gave `SIGNOFF PASS fcrsp_sched: 28
-passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record),
-with `signoff/pending` empty. The project's own checks passed on it (`make
-checks checks-fail-cases`: scan shift through 16 chains, four-state reset
-check, targets 5 pass, and each failure case rejected). The first sign-off
-of r13, after the routed repair of eac0c99, failed on slew at three clock
-buffer inputs and one output port. The routed repair now parts slow nets of
-the clock tree and moves a slow port's buffer toward its pin (36752ff,
-c676a6f), and only that stage and the finish ran again (record
-`runs/r13_route.rst`). B0 from r13 is not signed off: it ran with the flow
-that keeps A0's clock wires (all 2,633 clock nets kept their wires through
-its whole-die route), but after its route and threshold swaps two output
-ports, `xc_xid[5]` (112.8 ps at SS) and `xc_xid[10]` (105.7 ps), stay over
-B0's 100 ps slew limit, and its sign-off also finds four corner-to-corner
-spacing violations, three beside kept clock wires (record `runs/b0_r13.rst`). Every timing, power and
-IR figure rests on the typical-only SRAM views and is an estimate.
+**Status: A0 of the current RTL is signed off, and passes the release
+bars; B0 from it is not signed off; release 1.0 is not marked.** Run r13
+laid out the RTL of 9ccbccc, in which five faults seen at the block's ports
+were mended, each with a bench test that failed before (d3ed91c). The whole
+`signoff run signoff/fcrsp_sched.toml --record` on r13's final database
+(signoff 1.6d, run at c676a6f in a clean clone, recorded in
+`runs/signoff.csv`) gave `SIGNOFF PASS fcrsp_sched: 28 passed` (not
+applicable: frozen, antenna, rebuilt, levels, faults, record), with
+`signoff/pending` empty, and `signoff run --release` on the same database
+(run at 70457ff) gave `SIGNOFF PASS fcrsp_sched: 29 passed`. The project's
+own checks passed on it (`make checks checks-fail-cases`: scan shift through
+16 chains, four-state reset check, targets 5 pass, and each failure case
+rejected). The first sign-off of r13, after the routed repair of eac0c99,
+failed on slew at three clock buffer inputs and one output port. The routed
+repair now parts slow nets of the clock tree and moves a slow port's buffer
+toward its pin (36752ff, c676a6f), and only that stage and the finish ran
+again (record `runs/r13_route.rst`). B0 from r13 is not signed off: it ran
+with the flow that keeps A0's clock wires (all 2,633 clock nets kept their
+wires through its whole-die route), but after its route two output ports,
+`xc_xid[5]` (112.8 ps at SS) and `xc_xid[10]` (105.7 ps), stayed over B0's
+100 ps slew limit, and its sign-off also found four corner-to-corner spacing
+violations, three beside kept clock wires. A routed ECO stage between B0's
+route and its swaps now adds a second buffer on such ports and routes the
+nets of the router's spacing markers again around a blockage (86cffbd,
+928c096). On r13's B0 it brought every output port under 100 ps and
+cleared the four named spacings, but left 6 markers of the router's check,
+among them a short between a rerouted signal and a kept clock wire at a
+pin's access point, so B0 is still not ready for sign-off (record
+`runs/b0_r13.rst`). Every timing, power and IR figure rests on the
+typical-only SRAM views and is an estimate.
 
 The earlier sign-offs, of RTL 216772a, are the record of that design and
 not of this commit: A0 run r12 (`SIGNOFF PASS fcrsp_sched: 28 passed`, run
@@ -104,29 +113,34 @@ described in `runs/b0_r12.rst`. Records:
 | Function | bench, coverage, mutants | 16 of 16 bench items, coverage and mutants pass | r13 sign-off (bench of d9dba74); `make function` on the bench of this commit |
 | Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist | r13 sign-off |
 | Project checks | scan shift, reset check, targets | shift through 16 chains PASS, reset check PASS (9 control outputs; 4 data outputs not exercised), targets 5 pass, failure cases rejected | r13 `make checks checks-fail-cases` |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed | r13 sign-off at c676a6f |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed; with `--release`, 29 passed | r13 sign-off at c676a6f; release run at 70457ff |
 
 ## Open items
 
-* B0 from r13 is not signed off. Its buffers of `xc_xid[5]` and `xc_xid[10]`
-  stand about 80 um from their pins, as the placer left every `xc_` port
-  buffer, and after B0's route the two ports read 112.8 and 105.7 ps at SS
-  against B0's 100 ps; B0's repair had made their buffers larger and SLVT,
-  which its placement estimate read under its target. B0 may add cells but
-  move none, so the mend is either a new buffer on such a port net in B0's
-  repair, or a lower threshold for the port step of A0's routed repair (now
-  120 ps), which would need A0's routed repair, its sign-off and B0 again.
-  Its sign-off (without `--record`) failed `electrical` on exactly these two
-  ports, and `drc` and `routing` on four corner-to-corner spacing
-  violations that the detailed router did not count, three of them between
-  a new signal wire and a kept (FIXED) clock wire; `frozen`, `slack`,
-  `lvs` and the rest pass, and `b0-touched` finds all 2,633 clock nets'
-  wires equal to A0's. Still to do after the mend: B0's sign-off and checks,
-  the B0 views (`make b0-views`) and `signoff run --release` on the B0
-  configuration. `make signoff SIGNOFF_FLAGS=--record` does all of it from a
-  clean checkout; its A0 stages took about 5 h 30 min on r13 with the routed
-  repair once, and `signoff` and B0 add about 3 h, so it does not fit in one
-  working session unless the build folder survives between sessions.
+* B0 from r13 is not signed off. After its whole-die route (all 2,633
+  clock nets kept their A0 wires), `xc_xid[5]` and `xc_xid[10]` read 112.8
+  and 105.7 ps at SS against B0's 100 ps, and its sign-off (without
+  `--record`) failed `electrical` on those two ports and `drc` and
+  `routing` on four corner-to-corner spacings that the detailed router had
+  not counted, three beside kept (FIXED) clock wires; `frozen`, `slack`,
+  `lvs` and the rest passed, and `b0-touched` found every clock net's wires
+  equal to A0's. The routed ECO (`flow/b0_route_eco.tcl`, 86cffbd and
+  928c096) then gave 14 slow output ports a second buffer (no output port
+  over 100 ps after it) and cleared 108 of the 109 markers between two nets
+  that the router's own check found, all four that sign-off had named among
+  them, but its reroutes made new ones; after its second round 6 are left,
+  one of them a short on M2 between the rerouted `_050726_` and the kept
+  clock wire of `clock_gate_split_net_816`, laid at a pin's access point
+  under that FIXED wire, which a blockage did not move
+  (`runs/b0_r13.rst`). A B0 route that keeps A0's clock wires needs the
+  router to see them at pin access, or the pins under them reached another
+  way; that is the next step, before B0's sign-off and checks, the B0
+  views (`make b0-views`) and `signoff run --release` on the B0
+  configuration. `make signoff SIGNOFF_FLAGS=--record` does all of it from
+  a clean checkout; its A0 stages took about 5 h 30 min on r13 with the
+  routed repair once, and `signoff` and B0 add about 5 h, so it does not
+  fit in one working session unless the build folder survives between
+  sessions.
 * The A0 of r13 was not built by one `make final` from a clean checkout:
   the stages up to the detailed route ran with the flow of eac0c99, and
   only the routed repair and the finish with that of c676a6f. 36752ff
@@ -137,10 +151,8 @@ described in `runs/b0_r12.rst`. Records:
 * Hand-off views of A0 r13 were made (`make views` in the clone at
   c676a6f: 31 files beside the PASS verdict of r13's sign-off, timing
   summary as in the table); views are not kept in the repository, and B0
-  has none of the current design.
-  `signoff run --release` on A0 was started in the clone beside the B0
-  runs and had not ended when this was written; release 1.0 needs both
-  configurations.
+  has none of the current design. `signoff run --release` on A0 passed
+  (`runs/r13_route.rst`); release 1.0 needs B0 to pass it too.
 * Routed hold at FF on r13 is +0.6 ps, far under the 10 ps margin that the
   routed repair works to. The repair met hold on placement estimates for
   the 127 nets that it changed, and its whole-die route moved it (r12:
@@ -208,7 +220,7 @@ model` also needs rumur (Debian package `rumur`).
 | `make model` | Both Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | A0 flow stages, each from the database of the one before |
 | `make global-place` | The flow through global placement with its checks, as CI runs it |
-| `make b0` | The B0 ECO on the A0 final database (variant `b0`, `A0_VARIANT` names the A0 build): repair, whole-die route, then `b0-swaps` (threshold swaps on the routed database) and the finish; `b0-signoff` runs `signoff` on it with `signoff/fcrsp_sched_b0.toml` and the B0 checks |
+| `make b0` | The B0 ECO on the A0 final database (variant `b0`, `A0_VARIANT` names the A0 build): repair, whole-die route, then `b0-route-eco` (second buffers on slow output ports, and the nets of the router's spacing markers routed again around blockages), `b0-swaps` (threshold swaps on the routed database) and the finish; `b0-signoff` runs `signoff` on it with `signoff/fcrsp_sched_b0.toml` and the B0 checks |
 | `make layout-image` | The placement picture by unit |
 | `make rc-compare` | The global-route estimate of the detailed router's start database against the routed extraction, net by net |
 | `make b0-guides`, `b0-guides-fails` | Every signal net of the A0 database has a global-route guide (needed by B0's whole-die route), and its failure case |
