@@ -120,10 +120,7 @@ dict for {name net} $clock_nets {
 set kept [clock_wire_sequences $clock_nets]
 
 # The fill cells go while cells are added, legalized and routed, and come
-# back after the route, in the flow's order. A first run on r13's B0 that
-# placed them before the route stopped in it on the scan-enable pin of an
-# untouched register (u_rsp_linker.app_len[4], SDFHx1) without an access
-# point (DRT-1231); none of its nets had lost its wires.
+# back after the route, in the flow's order.
 remove_fillers
 set before [placement_snapshot $block]
 global_route -start_incremental
