@@ -188,3 +188,26 @@ not proved. A B0 route that keeps A0's clock wires needs the router to see
 them at pin access, or the pins under kept clock wires to be reached
 another way; neither is done.
 
+
+After the ECO, ``make b0-swaps`` (at 928c096) swapped the two drivers
+left over the limit to their SLVT twins::
+
+  [INFO FLW-0970] After SLVT swaps, round 1, at SS: setup WNS 10.9 ps, hold WNS 20.0 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
+  [INFO FLW-0970] After SLVT swaps, round 1, at FF: setup WNS 323.3 ps, hold WNS 3.3 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
+
+and the finish wrote the final database. ``signoff run
+signoff/fcrsp_sched_b0.toml -D variant=b0 -D a0=base --only
+electrical,routing,drc -j 12`` on it, with an output folder of its own (no
+sign-off, since ``--only``)::
+
+  PASS  electrical   13 of 13 items passed, 530 s
+  PASS  drc          3 of 3 items passed, 720 s
+        note: the deck ran on 104 of the die's 517 windows; --seed draws others
+  FAIL  routing      4 of 6 items passed, 1038 s
+        fail rules/Short/M2: 1 in build/signoff_b0_eco/routing/violations.txt: _050726_ and clock_gate_split_net_816 at 69.804 19.935 um
+        fail shorts: 1 shorts: _050726_ to clock_gate_split_net_816 on M2 at 69.795 19.935 um
+
+The two ports and the four corner spacings of the first B0 sign-off are
+gone, and of the stage's six markers only the short is one that sign-off
+counts. The whole B0 sign-off was not run on this database; B0 from r13
+is not signed off.

@@ -44,9 +44,10 @@ violations, three beside kept clock wires. A routed ECO stage between B0's
 route and its swaps now adds a second buffer on such ports and routes the
 nets of the router's spacing markers again around a blockage (86cffbd,
 928c096). On r13's B0 it brought every output port under 100 ps and
-cleared the four named spacings, but left 6 markers of the router's check,
-among them a short between a rerouted signal and a kept clock wire at a
-pin's access point, so B0 is still not ready for sign-off (record
+cleared the four named spacings; `signoff --only electrical,routing,drc`
+on the result passes `electrical` and `drc` and fails `routing` on one
+short that the stage made, between a rerouted signal and a kept clock wire
+at a pin's access point, so B0 is still not signed off (record
 `runs/b0_r13.rst`). Every timing, power and IR figure rests on the
 typical-only SRAM views and is an estimate.
 
@@ -131,8 +132,10 @@ described in `runs/b0_r12.rst`. Records:
   them, but its reroutes made new ones; after its second round 6 are left,
   one of them a short on M2 between the rerouted `_050726_` and the kept
   clock wire of `clock_gate_split_net_816`, laid at a pin's access point
-  under that FIXED wire, which a blockage did not move
-  (`runs/b0_r13.rst`). A B0 route that keeps A0's clock wires needs the
+  under that FIXED wire, which a blockage did not move. After the swaps,
+  `signoff --only electrical,routing,drc` passed `electrical` and `drc`
+  and failed `routing` on that short alone (`runs/b0_r13.rst`); the whole
+  B0 sign-off was not run. A B0 route that keeps A0's clock wires needs the
   router to see them at pin access, or the pins under them reached another
   way; that is the next step, before B0's sign-off and checks, the B0
   views (`make b0-views`) and `signoff run --release` on the B0
