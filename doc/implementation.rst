@@ -320,7 +320,18 @@ Flow settings
   register's pin without an access point (``DRT-1231``), an M2 strap under
   M3 wires of other nets, so its access retry also strips every signal net
   with a wire on M1 to M3 over the failing cell, and never a kept clock
-  wire. Then
+  wire. Then the pin-access ECO (``flow/b0_pin_eco.tcl``) mends the router's
+  markers between a signal wire and a kept clock wire: every signal net of a
+  cell whose outline meets such a marker, every signal net with a wire on
+  M1 to M3 over that cell and the marker's own signal nets lose their wires
+  and are routed again, with the clock wires FIXED, around a blockage on the
+  marker; a second round takes the cells within ``B0_PIN_ECO_REACH`` (1 um)
+  of a marker left. The routed ECO on r13's B0 had made an M2 short between
+  a rerouted net and a kept clock wire at a pin: the via on the pin's top
+  track lay under the clock wire, and two rounds that routed the net alone
+  laid it there again, while the cell's other pins under that wire kept
+  their nets' wires. A pin's access points are computed for the cell alone,
+  so a FIXED wire over a pin does not keep the router's via off it. Then
   ``flow/b0_routed.tcl`` swaps cells to their SLVT twin of the same
   footprint on the routed database, so no wire changes: the cells of
   paths under 5 ps of setup slack (leaving alone cells with a pin under

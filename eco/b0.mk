@@ -93,22 +93,37 @@ B0_ECO_ROUTE_ITERATIONS ?= 8
 .PHONY: b0-route-eco
 b0-route-eco:
 	test -f $(B0_RESULTS)/5_3_fillcell.odb && test -f $(B0_RESULTS)/5_3_b0.spef
-	rm -f $(B0_RESULTS)/5_3_b0_eco.* $(B0_RESULTS)/5_route.odb $(B0_RESULTS)/6_*
+	rm -f $(B0_RESULTS)/5_3_b0_eco.* $(B0_RESULTS)/5_3_b0_pin.* $(B0_RESULTS)/5_route.odb $(B0_RESULTS)/6_*
 	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_ROUTE_THREADS=$(B0_ROUTE_THREADS) B0_ECO_ROUTE_ITERATIONS=$(B0_ECO_ROUTE_ITERATIONS) \
 	  FLOW_VARS=$(B0_OBJECTS)/vars.tcl \
 	  $(OPENROAD_BATCH) -log $(B0_LOGS)/5_3_b0_route_eco.log flow/b0_route_eco.tcl
 	test -f $(B0_RESULTS)/5_3_b0_eco.odb && test -f $(B0_RESULTS)/5_3_b0_eco.spef
 
+# The pin-access ECO (flow/b0_pin_eco.tcl) then routes again the nets at the
+# router's markers between a signal wire and a kept clock wire, and writes
+# 5_3_b0_pin.odb. b0-pin-eco runs it again on a routed ECO database. Its
+# second round takes the cells within B0_PIN_ECO_REACH um of a marker left.
+B0_PIN_ECO_REACH ?= 1.0
+
+.PHONY: b0-pin-eco
+b0-pin-eco:
+	test -f $(B0_RESULTS)/5_3_b0_eco.odb && test -f $(B0_RESULTS)/5_3_b0_eco.spef
+	rm -f $(B0_RESULTS)/5_3_b0_pin.* $(B0_RESULTS)/5_route.odb $(B0_RESULTS)/6_*
+	B0_ROUTE_THREADS=$(B0_ROUTE_THREADS) B0_ECO_ROUTE_ITERATIONS=$(B0_ECO_ROUTE_ITERATIONS) B0_PIN_ECO_REACH=$(B0_PIN_ECO_REACH) \
+	  FLOW_VARS=$(B0_OBJECTS)/vars.tcl \
+	  $(OPENROAD_BATCH) -log $(B0_LOGS)/5_3_b0_pin_eco.log flow/b0_pin_eco.tcl
+	test -f $(B0_RESULTS)/5_3_b0_pin.odb && test -f $(B0_RESULTS)/5_3_b0_pin.spef
+
 # The threshold swaps on the routed database (flow/b0_routed.tcl) then write
-# 5_route.odb, and the finish reads it. b0-swaps runs them again on a routed
-# ECO database. The swaps take paths under 5 ps of setup slack and leave
+# 5_route.odb, and the finish reads it. b0-swaps runs them again on a
+# pin-access ECO database. The swaps take paths under 5 ps of setup slack and leave
 # alone cells with a pin under 10 ps of hold slack.
 B0_SWAP_SETUP_MARGIN ?= 5
 B0_SWAP_HOLD_GUARD   ?= 10
 
 .PHONY: b0-swaps
 b0-swaps:
-	test -f $(B0_RESULTS)/5_3_b0_eco.odb && test -f $(B0_RESULTS)/5_3_b0_eco.spef
+	test -f $(B0_RESULTS)/5_3_b0_pin.odb && test -f $(B0_RESULTS)/5_3_b0_pin.spef
 	rm -f $(B0_RESULTS)/5_route.odb $(B0_RESULTS)/6_*
 	B0_SWAP_SETUP_MARGIN=$(B0_SWAP_SETUP_MARGIN) B0_SWAP_HOLD_GUARD=$(B0_SWAP_HOLD_GUARD) FLOW_VARS=$(B0_OBJECTS)/vars.tcl \
 	  $(OPENROAD_BATCH) -log $(B0_LOGS)/5_4_b0_swaps.log flow/b0_routed.tcl
@@ -120,6 +135,7 @@ b0: b0-start
 	B0_DETAILED_ROUTE=1 $(ORFS_B0) do-5_3_fillcell
 	grep 'FLW-097' $(B0_LOGS)/5_3_fillcell.log
 	$(MAKE) --no-print-directory b0-route-eco
+	$(MAKE) --no-print-directory b0-pin-eco
 	$(MAKE) --no-print-directory b0-swaps
 
 # CHECKS

@@ -1,7 +1,8 @@
 # B0 PROCEDURES
 # Shared by the B0 repair before the whole-die route (b0_eco.tcl), the
-# routed ECO after it (b0_route_eco.tcl) and the threshold swaps on the routed
-# database (b0_routed.tcl).
+# routed ECO after it (b0_route_eco.tcl), the pin-access ECO
+# (b0_pin_eco.tcl) and the threshold swaps on the routed database
+# (b0_routed.tcl).
 
 # ROUTED SESSION
 # The routed ECO and the swaps open B0's routed database in a session of
@@ -300,4 +301,113 @@ proc swap_setup_paths {setup_margin hold_guard} {
     }
   }
   return $swapped
+}
+
+# ROUTED ECO ROUNDS
+# Shared by the routed ECO (b0_route_eco.tcl) and the pin-access ECO
+# (b0_pin_eco.tcl). stage names their reports and logs.
+
+# The router's check runs in a session of its own (b0_markers.tcl). Its
+# report is read back block by block; a block that does not read as a type,
+# its sources and a box stops the stage, as does a count that differs from
+# the one the check printed.
+proc router_markers {database stage label} {
+  set report $::env(REPORTS_DIR)/${stage}_markers_$label.rpt
+  set output [exec env MARKERS_DB=$database MARKERS_REPORT=$report \
+    openroad -no_init -no_splash -threads $::env(B0_ROUTE_THREADS) -exit \
+    $::env(BLOCK_FLOW_DIR)/b0_markers.tcl 2>@ stderr]
+  if {![regexp {MARKERS (\d+)} $output -> printed]} {
+    utl::error FLW 912 "The router's check of $database printed no marker count"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach block [lrange [split [string map [list "violation type: " \x01] $text] \x01] 1 end] {
+    if {![regexp {^([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)\s*$} \
+          $block -> type sources x0 y0 x1 y1 layer]} {
+      utl::error FLW 913 "Unread block in $report: $block"
+    }
+    set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]]
+    lappend markers [list $type $layer $nets [list $x0 $y0 $x1 $y1]]
+  }
+  if {[llength $markers] != $printed} {
+    utl::error FLW 914 "$report holds [llength $markers] markers, the check printed $printed"
+  }
+  return [lsort -unique $markers]
+}
+
+# Markers between two or more nets, neither a supply, and the signal nets of
+# each that are not clock nets and so may be routed again
+proc spacing_markers {block markers clock_nets} {
+  set mended {}
+  foreach marker $markers {
+    set nets [lindex $marker 2]
+    if {[llength $nets] < 2} {
+      continue
+    }
+    set signals {}
+    set supply 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 915 "No net $name of the marker $marker"
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        set supply 1
+      } elseif {![dict exists $clock_nets [$net getName]]} {
+        lappend signals $net
+      }
+    }
+    if {!$supply} {
+      lappend mended [list $marker $signals]
+    }
+  }
+  return $mended
+}
+
+proc route_b0_eco {block kept stage round} {
+  set_clock_wires $block $kept FIXED
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stage}_drc_$round.rpt \
+    -droute_end_iter $::env(B0_ECO_ROUTE_ITERATIONS) -verbose 1]
+  route_with_access_retry $block $route_args ${stage}_route_$round $kept
+  for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 916 "Nets are left unrouted after $stage, round $round"
+  }
+  set_clock_wires $block $kept ROUTED
+  compare_clock_wires $block $kept "$stage, round $round"
+}
+
+# A routing blockage on each marker's box on its layer, for the markers
+# with a signal net to route again
+proc marker_blockages {block mended} {
+  set dbu [$block getDbUnitsPerMicron]
+  set blockages {}
+  foreach entry $mended {
+    lassign $entry marker signals
+    if {$signals eq {}} {
+      continue
+    }
+    set layer [[ord::get_db_tech] findLayer [lindex $marker 1]]
+    if {$layer eq "NULL"} {
+      utl::error FLW 903 "No layer [lindex $marker 1] for the marker $marker"
+    }
+    lassign [lmap value [lindex $marker 3] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    # A box of no width or height (an end-of-line keep-out) gets one unit.
+    if {$x1 <= $x0} {
+      set x1 [expr {$x0 + 1}]
+    }
+    if {$y1 <= $y0} {
+      set y1 [expr {$y0 + 1}]
+    }
+    lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  return $blockages
 }

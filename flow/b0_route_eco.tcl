@@ -27,87 +27,8 @@ source $::env(BLOCK_FLOW_DIR)/eco_procs.tcl
 set input $::env(RESULTS_DIR)/5_3_fillcell.odb
 set output $::env(RESULTS_DIR)/5_3_b0_eco.odb
 
-# MARKERS
-# The router's check runs in a session of its own (b0_markers.tcl). Its
-# report is read back block by block; a block that does not read as a type,
-# its sources and a box stops the stage, as does a count that differs from
-# the one the check printed.
-proc router_markers {database label} {
-  set report $::env(REPORTS_DIR)/5_3_b0_eco_markers_$label.rpt
-  set output [exec env MARKERS_DB=$database MARKERS_REPORT=$report \
-    openroad -no_init -no_splash -threads $::env(B0_ROUTE_THREADS) -exit \
-    $::env(BLOCK_FLOW_DIR)/b0_markers.tcl 2>@ stderr]
-  if {![regexp {MARKERS (\d+)} $output -> printed]} {
-    utl::error FLW 912 "The router's check of $database printed no marker count"
-  }
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set markers {}
-  foreach block [lrange [split [string map [list "violation type: " \x01] $text] \x01] 1 end] {
-    if {![regexp {^([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)\s*$} \
-          $block -> type sources x0 y0 x1 y1 layer]} {
-      utl::error FLW 913 "Unread block in $report: $block"
-    }
-    set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]]
-    lappend markers [list $type $layer $nets [list $x0 $y0 $x1 $y1]]
-  }
-  if {[llength $markers] != $printed} {
-    utl::error FLW 914 "$report holds [llength $markers] markers, the check printed $printed"
-  }
-  return [lsort -unique $markers]
-}
-
-# Markers between two or more nets, neither a supply, and the signal nets of
-# each that are not clock nets and so may be routed again
-proc spacing_markers {block markers clock_nets} {
-  set mended {}
-  foreach marker $markers {
-    set nets [lindex $marker 2]
-    if {[llength $nets] < 2} {
-      continue
-    }
-    set signals {}
-    set supply 0
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        utl::error FLW 915 "No net $name of the marker $marker"
-      }
-      if {[$net getSigType] in {POWER GROUND}} {
-        set supply 1
-      } elseif {![dict exists $clock_nets [$net getName]]} {
-        lappend signals $net
-      }
-    }
-    if {!$supply} {
-      lappend mended [list $marker $signals]
-    }
-  }
-  return $mended
-}
-
-proc route_b0_eco {block kept round} {
-  set_clock_wires $block $kept FIXED
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_b0_eco_drc_$round.rpt \
-    -droute_end_iter $::env(B0_ECO_ROUTE_ITERATIONS) -verbose 1]
-  route_with_access_retry $block $route_args 5_3_b0_eco_route_$round $kept
-  for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  if {![design_is_routed]} {
-    utl::error FLW 916 "Nets are left unrouted after the B0 routed ECO"
-  }
-  set_clock_wires $block $kept ROUTED
-  compare_clock_wires $block $kept "the B0 routed ECO, round $round"
-}
-
 set_thread_count $::env(B0_ROUTE_THREADS)
-set markers [router_markers $input routed]
+set markers [router_markers $input 5_3_b0_eco routed]
 open_routed_b0 $input $::env(RESULTS_DIR)/5_3_b0.spef
 set block [ord::get_db_block]
 b0_figures "Routed B0"
@@ -207,30 +128,6 @@ write_db $::env(RESULTS_DIR)/5_3_b0_eco_unrouted.odb
 # _079285_ and the kept clock wire of clknet_4_8_0_pclk that sign-off had
 # found. A marker between two clock nets cannot be mended here and is
 # reported.
-proc marker_blockages {block mended} {
-  set dbu [$block getDbUnitsPerMicron]
-  set blockages {}
-  foreach entry $mended {
-    lassign $entry marker signals
-    if {$signals eq {}} {
-      continue
-    }
-    set layer [[ord::get_db_tech] findLayer [lindex $marker 1]]
-    if {$layer eq "NULL"} {
-      utl::error FLW 903 "No layer [lindex $marker 1] for the marker $marker"
-    }
-    lassign [lmap value [lindex $marker 3] {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    # A box of no width or height (an end-of-line keep-out) gets one unit.
-    if {$x1 <= $x0} {
-      set x1 [expr {$x0 + 1}]
-    }
-    if {$y1 <= $y0} {
-      set y1 [expr {$y0 + 1}]
-    }
-    lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-  }
-  return $blockages
-}
 
 for {set round 1} {1} {incr round} {
   set mended [spacing_markers $block $markers $clock_nets]
@@ -252,12 +149,12 @@ for {set round 1} {1} {incr round} {
     }
   }
   set blockages [marker_blockages $block $mended]
-  route_b0_eco $block $kept $round
+  route_b0_eco $block $kept 5_3_b0_eco $round
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
   write_db $output
-  set markers [router_markers $output round$round]
+  set markers [router_markers $output 5_3_b0_eco round$round]
 }
 if {$mended ne {}} {
   utl::warn FLW 926 "[llength $mended] markers between two nets are left after the B0 routed ECO"

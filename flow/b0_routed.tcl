@@ -8,13 +8,13 @@
 # endpoints below zero, on long nets that the repair had buffered) and left
 # 3 data pins at SS over 100 ps. Each round is judged on the SPEF of the
 # route, read again, and a round that makes setup or hold worse and below
-# zero at any corner is undone. They start from the routed ECO's database
-# (b0_route_eco.tcl) and write 5_route.odb, in the place of the flow's copy
-# of the fill stage's database.
+# zero at any corner is undone. They start from the pin-access ECO's
+# database (b0_pin_eco.tcl) and write 5_route.odb, in the place of the flow's
+# copy of the fill stage's database.
 source $::env(FLOW_VARS)
 source $::env(BLOCK_FLOW_DIR)/b0_procs.tcl
-set spef $::env(RESULTS_DIR)/5_3_b0_eco.spef
-open_routed_b0 $::env(RESULTS_DIR)/5_3_b0_eco.odb $spef
+set spef $::env(RESULTS_DIR)/5_3_b0_pin.spef
+open_routed_b0 $::env(RESULTS_DIR)/5_3_b0_pin.odb $spef
 b0_figures "Routed B0"
 
 proc corner_slacks {} {

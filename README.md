@@ -223,7 +223,7 @@ model` also needs rumur (Debian package `rumur`).
 | `make model` | Both Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | A0 flow stages, each from the database of the one before |
 | `make global-place` | The flow through global placement with its checks, as CI runs it |
-| `make b0` | The B0 ECO on the A0 final database (variant `b0`, `A0_VARIANT` names the A0 build): repair, whole-die route, then `b0-route-eco` (second buffers on slow output ports, and the nets of the router's spacing markers routed again around blockages), `b0-swaps` (threshold swaps on the routed database) and the finish; `b0-signoff` runs `signoff` on it with `signoff/fcrsp_sched_b0.toml` and the B0 checks |
+| `make b0` | The B0 ECO on the A0 final database (variant `b0`, `A0_VARIANT` names the A0 build): repair, whole-die route, then `b0-route-eco` (second buffers on slow output ports, and the nets of the router's spacing markers routed again around blockages), `b0-pin-eco` (the nets of cells at markers between a signal wire and a kept clock wire routed again), `b0-swaps` (threshold swaps on the routed database) and the finish; `b0-signoff` runs `signoff` on it with `signoff/fcrsp_sched_b0.toml` and the B0 checks |
 | `make layout-image` | The placement picture by unit |
 | `make rc-compare` | The global-route estimate of the detailed router's start database against the routed extraction, net by net |
 | `make b0-guides`, `b0-guides-fails` | Every signal net of the A0 database has a global-route guide (needed by B0's whole-die route), and its failure case |
