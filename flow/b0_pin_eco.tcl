@@ -15,8 +15,7 @@
 # the router lifts the shape cost of the via at a pin's access point (its
 # maze setup for access points, as read in OpenROAD's public source, not in
 # the installed build), so a FIXED wire over a pin does not keep the via off
-# it; with the other pins' wires left in place the router found no cheaper
-# way. Not proved beyond this one case.
+# it.
 #
 # So every signal net of a cell whose outline meets such a marker, every
 # signal net with a wire on M1 to M3 over that cell, and the marker's own
@@ -24,6 +23,8 @@
 # FIXED, around a blockage on the marker. A second round takes the cells
 # within B0_PIN_ECO_REACH um of a marker left. Markers between two signal
 # nets that the input did not have are routed again as in the routed ECO.
+# On r13's B0 the first round (10 nets) reached the pin another way and
+# left no marker at a kept clock wire; that it always will is not proved.
 # The result is 5_3_b0_pin.odb and its extraction, which the threshold swaps
 # (b0_routed.tcl) read.
 source $::env(FLOW_VARS)
@@ -131,11 +132,4 @@ for {set round 1} {1} {incr round} {
 if {$targets ne {}} {
   utl::warn FLW 906 "[llength $targets] markers at kept clock wires or new between two nets are left after the B0 pin-access ECO"
 }
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-write_db $output
-
-# B0 FIGURES
-extract_routed $output $::env(RESULTS_DIR)/5_3_b0_pin.spef
-read_routed_parasitics $::env(RESULTS_DIR)/5_3_b0_pin.spef
-b0_figures "After the B0 pin-access ECO"
+write_routed_eco $output $::env(RESULTS_DIR)/5_3_b0_pin.spef "After the B0 pin-access ECO"

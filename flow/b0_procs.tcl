@@ -411,3 +411,14 @@ proc marker_blockages {block mended} {
   }
   return $blockages
 }
+
+# The fill cells come back, and the database is written, extracted and
+# timed again.
+proc write_routed_eco {output spef label} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  write_db $output
+  extract_routed $output $spef
+  read_routed_parasitics $spef
+  b0_figures $label
+}

@@ -159,11 +159,4 @@ for {set round 1} {1} {incr round} {
 if {$mended ne {}} {
   utl::warn FLW 926 "[llength $mended] markers between two nets are left after the B0 routed ECO"
 }
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-write_db $output
-
-# B0 FIGURES
-extract_routed $output $::env(RESULTS_DIR)/5_3_b0_eco.spef
-read_routed_parasitics $::env(RESULTS_DIR)/5_3_b0_eco.spef
-b0_figures "After the B0 routed ECO"
+write_routed_eco $output $::env(RESULTS_DIR)/5_3_b0_eco.spef "After the B0 routed ECO"
