@@ -211,3 +211,48 @@ The two ports and the four corner spacings of the first B0 sign-off are
 gone, and of the stage's six markers only the short is one that sign-off
 counts. The whole B0 sign-off was not run on this database; B0 from r13
 is not signed off.
+
+Pin-access ECO
+--------------
+
+The short sat on the via of a pin's access point. ``_110398_`` (AND4x1,
+flipped) has its pins B, C and D reaching the top M2 track of its row, and
+the FIXED M2 wire of ``clock_gate_split_net_816`` runs on that track over
+the cell (68.265 to 69.921 um). The router's own report after the routed
+ECO's last pass still listed the short, so it saw it and could not leave
+the track. A pin's access points are computed for the cell alone, and the
+router's maze setup lifts the shape cost of the via at a pin's access point
+(read in OpenROAD's public source, not in the installed build), so a kept
+wire over a pin does not keep the via off it. Both rounds of the routed ECO
+had routed ``_050726_`` alone, with the nets on pins C and D and the wires
+over the cell left in place.
+
+``flow/b0_pin_eco.tcl`` (b4f32a9), ``make b0-pin-eco``, runs between the
+routed ECO and the swaps. For every router's marker between a signal net
+and a kept clock net, the signal nets of the cells at the marker, the
+signal nets with a wire on M1 to M3 over those cells and the marker's own
+signal nets lose their wires and are routed again with the clock wires
+FIXED, around a blockage on the marker. It ran in the clone on the routed
+ECO's database::
+
+  [INFO FLW-0904] Round 1: Short on M2 between _050726_ and clock_gate_split_net_816 at 69.7810 19.9260 69.8270 19.9440, 1 cells at it
+  [INFO FLW-0904] Round 1: Short on M2 between _050726_ and clock_gate_split_net_816 at 69.7860 19.9260 69.8270 19.9440, 1 cells at it
+  [INFO FLW-0904] Round 1: Corner Spacing on M4 between net50230 and u_frame_builder.g_rsn\[39\].rsn_clk at 75.8750 5.9760 75.9130 6.0000, 0 cells at it
+  [INFO FLW-0905] Round 1: 3 markers to mend, 1 cells at them, 10 signal nets routed again
+  [INFO FLW-0999] 2633 clock nets keep their A0 wires through 5_3_b0_pin, round 1
+  [INFO FLW-0905] Round 2: 0 markers to mend, 0 cells at them, 0 signal nets routed again
+  [INFO FLW-0970] After the B0 pin-access ECO at SS: setup WNS 10.9 ps, hold WNS 20.0 ps, 2 data pins and 0 clock pins over the slew limit, worst 101.8 ps
+  [INFO FLW-0970] After the B0 pin-access ECO at FF: setup WNS 323.3 ps, hold WNS 3.3 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
+
+The route ended by itself after two passes (20 markers, then 0), and the
+stage took about 32 minutes. The router's check of the result found 618
+markers, 3 of them between two nets: the pair of A0 clock nets
+``g_rsn[17].rsn_clk`` and ``g_rsn[30].rsn_clk``, and the two corner
+spacings between ``net31960`` and ``net43291`` that the routed ECO had
+left and sign-off did not count. None is at a kept clock wire. ``make
+b0-swaps`` (b4f32a9) then swapped ``_098405_`` and ``_101203_`` to their
+SLVT twins as before::
+
+  [INFO FLW-0970] After SLVT swaps, round 1, at SS: setup WNS 10.9 ps, hold WNS 20.0 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
+  [INFO FLW-0970] After SLVT swaps, round 1, at FF: setup WNS 323.3 ps, hold WNS 3.3 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
+
