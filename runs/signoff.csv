@@ -17,22 +17,22 @@ fcrsp_sched,setup_slack_ns,0.013341
 fcrsp_sched,synth_cells,95941
 fcrsp_sched,timed_endpoints,92784
 fcrsp_sched,wire_length_um,1.03508e+06
-fcrsp_sched_b0,b0_touched_pct,1.08127
+fcrsp_sched_b0,b0_touched_pct,1.09587
 fcrsp_sched_b0,bench_ersp_frame_cycles,7
 fcrsp_sched_b0,bench_idle_latency_cycles,10
 fcrsp_sched_b0,bench_rsp_frame_cycles,5
 fcrsp_sched_b0,bench_workload_end_ns,9414
 fcrsp_sched_b0,bench_workload_start_ns,4056.7
-fcrsp_sched_b0,cell_area_um2,17608.6
+fcrsp_sched_b0,cell_area_um2,17723.3
 fcrsp_sched_b0,core_area_um2,46378.4
 fcrsp_sched_b0,die_area_um2,48809.2
 fcrsp_sched_b0,excepted_endpoints,446
 fcrsp_sched_b0,exceptions,15
-fcrsp_sched_b0,hold_slack_ns,0.002799
+fcrsp_sched_b0,hold_slack_ns,0.003341
 fcrsp_sched_b0,max_delays_ns,1.136
 fcrsp_sched_b0,period_ns,1.136
-fcrsp_sched_b0,power_mw,81.5138
-fcrsp_sched_b0,setup_slack_ns,0.005524
-fcrsp_sched_b0,synth_cells,95146
-fcrsp_sched_b0,timed_endpoints,92412
-fcrsp_sched_b0,wire_length_um,1.00585e+06
+fcrsp_sched_b0,power_mw,81.7054
+fcrsp_sched_b0,setup_slack_ns,0.010858
+fcrsp_sched_b0,synth_cells,95941
+fcrsp_sched_b0,timed_endpoints,92784
+fcrsp_sched_b0,wire_length_um,1.0409e+06
