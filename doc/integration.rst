@@ -216,19 +216,20 @@ change. Because the outline, pins and macros stay where they are, the chip's
 floorplan and routing at the block do not change either. The chip times B0
 with B0's own models and parasitics.
 
-On r12 (``runs/b0_r12.rst``) B0 added 1,140 cells (1,122 slew buffers and
-18 hold delay cells) and resized 78 (51 of them swapped to their SLVT twin
-on the routed database), 1.08% of A0's instances, and routed every net
-again, clock nets included, so its wires, parasitics and clock insertion
-delays differ from A0's; its pins, outline, macros and the tree's cells and
-places are A0's. Under B0's limits its
-functional-mode figures on its own extraction are setup +5.5 ps at SS and
-hold +18.4 ps at SS and +2.8 ps at FF, with no data pin over 100 ps
+On r13 (``runs/b0_r13.rst``) B0 added 1,222 cells (1,178 slew buffers, 30
+hold delay cells and 14 second buffers on output ports) and resized 28 (2
+of them swapped to their SLVT twin on the routed database), 1.10% of A0's
+instances. Every clock net keeps its A0 wires, cells and places, so the
+clock insertion delays differ from A0's only through the extraction of the
+signal wires beside them (mean ``clk`` insertion at SS 432.2 ps against
+431.1 ps, port skew 24.7 ps against 24.6 ps). Under B0's limits its
+functional-mode figures on its own extraction are setup +10.9 ps at SS and
+hold +20.0 ps at SS and +3.3 ps at FF, with no data pin over 100 ps
 (estimates, typical-only SRAM views). A chip that holds B0 to A0's looser
-limits has more margin than these figures. ``make b0-views A0_VARIANT=r12``
-(at c98ab55) wrote B0's 31 files into ``build/views/b0`` beside the PASS
-verdict of B0's recorded sign-off run; its timing summary gives that run's
-figures (worst data pin 1.3 ps inside 100 ps at SS).
+limits has more margin than these figures. ``make b0-views`` (at 540afbe)
+wrote B0's 31 files into ``build/views/b0`` in 16 minutes at 4 threads,
+beside the PASS verdict of B0's recorded sign-off run; its timing summary
+gives that run's figures (worst data pin 1.3 ps inside 100 ps at SS).
 
 Hand-off views
 --------------

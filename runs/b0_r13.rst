@@ -256,3 +256,67 @@ SLVT twins as before::
   [INFO FLW-0970] After SLVT swaps, round 1, at SS: setup WNS 10.9 ps, hold WNS 20.0 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
   [INFO FLW-0970] After SLVT swaps, round 1, at FF: setup WNS 323.3 ps, hold WNS 3.3 ps, 0 data pins and 0 clock pins over the slew limit, worst 0.0 ps
 
+
+Sign-off
+--------
+
+The finish wrote the final database, and ``signoff run
+signoff/fcrsp_sched_b0.toml -D variant=b0 -D a0=base --record -j 10`` ran
+on it in the clone at 2ffee14 (the pin-access ECO and swaps had run with
+b4f32a9's flow; 2ffee14 changed the stage's procedures, not its result)::
+
+  PASS  frozen       6 of 6 items passed, 384 s
+  PASS  electrical   13 of 13 items passed, 537 s
+  PASS  slack        36 of 36 items passed, 552 s
+  PASS  routing      6 of 6 items passed, 1142 s
+  PASS  drc          3 of 3 items passed, 1387 s
+        note: the deck ran on 104 of the die's 517 windows; --seed draws others
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fcrsp_sched_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The run took 23 minutes. Its figures, with A0's recorded run beside them:
+
+===================================== ================ ================
+Figure                                A0 (r13)         B0 (r13)
+===================================== ================ ================
+Setup at SS, ``func``                 +13.3 ps         +10.9 ps
+Hold at SS / TT / FF                  +9.4/+5.0/+0.6   +20.0/+9.9/+3.3
+Hold uncertainty                      5 ps             10 ps
+Worst data pin slew at SS             131.4 ps         98.7 ps
+Worst clock pin slew at TT            48.3 ps          47.3 ps
+Mean ``clk`` insertion at SS          431.1 ps         432.2 ps
+Port skew at SS on ``clk``            24.6 ps          24.7 ps
+Placed cells                          113,481          114,703
+Cell area                             17,574 um2       17,723 um2
+Wire length                           1,035,075 um     1,040,897 um
+Power in the bench workload at TT     81.6 mW          81.7 mW
+Static IR drop, VSS                   2.36%            2.36%
+===================================== ================ ================
+
+Every clock net keeps its A0 wires, so the clock figures move only through
+the extraction of the signal wires beside them (1.1 ps on the mean
+insertion delay). ``frozen`` counts 1,222 cells added, 28 resized and 7
+moved; the 7 are resized cells that legalization shifted, which
+``b0-touched`` counts as resized alone. ``make b0-checks
+b0-checks-fail-cases`` on the same database::
+
+  TOUCHED 1222 added, 28 resized, 0 moved, 0 removed
+  TOUCHED 1250 of 113497 A0 instances without fill and taps, 1.10% (at most 3%)
+  TOUCHED 2633 clock nets compared, 0 with wires that differ from A0, 0 missing in B0
+  TOUCHED: PASS
+  TARGETS: 5 pass, 0 miss, 6 reported on 6_final.odb
+  touched rejects 4% of the cells resized, the moved macro and the changed clock wire
+
+``signoff run signoff/fcrsp_sched_b0.toml -D variant=b0 -D a0=base
+--release -j 10`` on the same database (clone at 540afbe, with the record
+just written)::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS fcrsp_sched_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 26 minutes. ``make b0-views VIEWS_THREADS=4`` then wrote the 31
+hand-off files beside the recorded run's PASS verdict in 16 minutes; its
+timing summary repeats the sign-off's slacks (``func`` setup +10.9 / +271.7
+/ +323.2 ps and hold +20.0 / +9.9 / +3.3 ps at SS / TT / FF). B0 from r13
+is signed off. Not checked here: the deck's windows beyond the 104 drawn,
+and a rebuild of B0 from a clean checkout in one ``make b0``.

@@ -88,6 +88,8 @@ r13  B0           +10.8   n/a    +3.4      n/a       0      n/a      +1,234   sa
 r13  B0 swaps     +10.8   n/a    +3.4      n/a       0      n/a      n/a      2a19a15, SLVT swaps; ``xc_xid[5]`` 112.8 ps and ``xc_xid[10]`` 105.7 ps at SS left over 100 ps
 r13  B0 ECO       +10.9   n/a    +3.3      n/a       6      n/a      +14      928c096, ``make b0-route-eco`` on the B0 route: 14 port buffers, two rounds, 1 h 12 min; DRC is the router's markers between two nets (one a short beside a kept clock wire)
 r13  B0 pin ECO   +10.9   n/a    +3.3      n/a       3      n/a      0        b4f32a9, ``make b0-pin-eco``: 10 nets at the short beside a kept clock wire routed again, one round, 32 min; DRC is the router's markers between two nets, none at a kept clock wire
+r13  B0 swaps     +10.9   n/a    +3.3      n/a       n/a    n/a      n/a      b4f32a9, ``make b0-swaps``: 2 SLVT swaps, 0 pins over 100 ps
+r13  B0 sign-off  +10.9   0      +3.3      0         0      17,723   114,703  2ffee14, recorded: ``SIGNOFF PASS``, 29 passed; ``--release`` at 540afbe: 30 passed
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 
 r2 and a first synthesis of r4 were stopped when the RTL changed under them.

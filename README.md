@@ -19,37 +19,47 @@ to that database): the sixteen macros in their row along the north edge with
 the channels between them, and the standard cells coloured by unit. Gates
 that synthesis renamed take the unit of most of their neighbours.
 
-**Status: A0 of the current RTL is signed off, and passes the release
-bars; B0 from it is not signed off; release 1.0 is not marked.** Run r13
-laid out the RTL of 9ccbccc, in which five faults seen at the block's ports
-were mended, each with a bench test that failed before (d3ed91c). The whole
-`signoff run signoff/fcrsp_sched.toml --record` on r13's final database
-(signoff 1.6d, run at c676a6f in a clean clone, recorded in
-`runs/signoff.csv`) gave `SIGNOFF PASS fcrsp_sched: 28 passed` (not
-applicable: frozen, antenna, rebuilt, levels, faults, record), with
-`signoff/pending` empty, and `signoff run --release` on the same database
-(run at 70457ff) gave `SIGNOFF PASS fcrsp_sched: 29 passed`. The project's
-own checks passed on it (`make checks checks-fail-cases`: scan shift through
-16 chains, four-state reset check, targets 5 pass, and each failure case
-rejected). The first sign-off of r13, after the routed repair of eac0c99,
-failed on slew at three clock buffer inputs and one output port. The routed
-repair now parts slow nets of the clock tree and moves a slow port's buffer
-toward its pin (36752ff, c676a6f), and only that stage and the finish ran
-again (record `runs/r13_route.rst`). B0 from r13 is not signed off: it ran
-with the flow that keeps A0's clock wires (all 2,633 clock nets kept their
-wires through its whole-die route), but after its route two output ports,
-`xc_xid[5]` (112.8 ps at SS) and `xc_xid[10]` (105.7 ps), stayed over B0's
-100 ps slew limit, and its sign-off also found four corner-to-corner spacing
-violations, three beside kept clock wires. A routed ECO stage between B0's
-route and its swaps now adds a second buffer on such ports and routes the
-nets of the router's spacing markers again around a blockage (86cffbd,
-928c096). On r13's B0 it brought every output port under 100 ps and
-cleared the four named spacings; `signoff --only electrical,routing,drc`
-on the result passes `electrical` and `drc` and fails `routing` on one
-short that the stage made, between a rerouted signal and a kept clock wire
-at a pin's access point, so B0 is still not signed off (record
-`runs/b0_r13.rst`). Every timing, power and IR figure rests on the
-typical-only SRAM views and is an estimate.
+**Status: A0 and B0 of the current RTL are signed off, both pass the
+release bars, and they make release 1.0.** Run r13 laid out the RTL of
+9ccbccc, in which five faults seen at the block's ports were mended, each
+with a bench test that failed before (d3ed91c). The whole `signoff run
+signoff/fcrsp_sched.toml --record` on r13's final database (signoff 1.6d,
+run at c676a6f in a clean clone, recorded in `runs/signoff.csv`) gave
+`SIGNOFF PASS fcrsp_sched: 28 passed` (not applicable: frozen, antenna,
+rebuilt, levels, faults, record), with `signoff/pending` empty, and
+`signoff run --release` on the same database (run at 70457ff) gave
+`SIGNOFF PASS fcrsp_sched: 29 passed`. The project's own checks passed on
+it (`make checks checks-fail-cases`: scan shift through 16 chains,
+four-state reset check, targets 5 pass, and each failure case rejected).
+The routed repair parts slow nets of the clock tree and moves a slow
+port's buffer toward its pin (36752ff, c676a6f), which r13's first
+sign-off had failed on (record `runs/r13_route.rst`).
+
+B0 from r13 keeps every clock net's A0 wires (all 2,633 compared by
+`b0-touched`). After its whole-die route, a routed ECO gives slow output
+ports a second buffer and routes the nets of the router's spacing markers
+again (86cffbd, 928c096), and a pin-access ECO routes again the nets of
+the cells at a marker between a signal wire and a kept clock wire
+(b4f32a9), which removed the one short that the routed ECO had laid at a
+pin under a kept clock wire. The whole `signoff run
+signoff/fcrsp_sched_b0.toml --record` on B0's final database (run at
+2ffee14 in the clean clone, recorded) gave `SIGNOFF PASS fcrsp_sched_b0:
+29 passed`, `signoff run --release` on it (run at 540afbe) gave `SIGNOFF
+PASS fcrsp_sched_b0: 30 passed`, and `make b0-checks
+b0-checks-fail-cases` passed (record `runs/b0_r13.rst`). Every timing,
+power and IR figure rests on the typical-only SRAM views and is an
+estimate.
+
+Release 1.0 is made of these two layouts:
+
+| Item | A0 | B0 |
+|---|---|---|
+| RTL | 9ccbccc | 9ccbccc |
+| Final database | r13, `build/flow/results/asap7/fcrsp_sched/base/6_final.odb`, sha256 `7904389f5df9d192b515d47a789a5c920deb697692ea771d96cd1284e1a2bbf9` | `.../b0/6_final.odb`, sha256 `8743694f53e049d0418337981dcfa9c67e77256be185db96a09811a0ac03b30c` |
+| Recorded sign-off | `SIGNOFF PASS`, 28 passed, at c676a6f | `SIGNOFF PASS`, 29 passed, at 2ffee14 |
+| Release bars | `SIGNOFF PASS`, 29 passed, at 70457ff | `SIGNOFF PASS`, 30 passed, at 540afbe |
+| Own checks | `make checks checks-fail-cases` | `make b0-checks b0-checks-fail-cases` |
+| Hand-off views | `make views`, 31 files | `make b0-views`, 31 files |
 
 The earlier sign-offs, of RTL 216772a, are the record of that design and
 not of this commit: A0 run r12 (`SIGNOFF PASS fcrsp_sched: 28 passed`, run
@@ -82,67 +92,50 @@ across levels is needed.
 A0 figures are from the recorded whole `signoff` run on r13's final
 database (run at c676a6f, `SIGNOFF PASS`) unless the cell names another
 source; the figures of `make checks` are from the same database. The bench
-rows are of the current RTL and bench. B0 from r13 is not signed off and
-has no column (`runs/b0_r13.rst`); the signed-off B0 of the earlier RTL is
-described in `runs/b0_r12.rst`. Records:
-`runs/r13_route.rst`, `runs/runs.rst`.
+rows are of the current RTL and bench. B0 figures are from the recorded
+whole `signoff` run on B0's final database from r13 (run at 2ffee14,
+`SIGNOFF PASS`), and those of `targets` and `b0-touched` from `make
+b0-checks` on the same database; the Run column names A0's source, and
+B0's is the same kind. Records: `runs/r13_route.rst`, `runs/b0_r13.rst`,
+`runs/runs.rst`.
 
-| Target | Limit | A0 (r13, RTL 9ccbccc) | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: +13.3 ps at SS (`g_bank[7].u_xt_bank.capture_valid` to `u_xt_return.return_data[9]`), +273.7 ps TT, +324.0 ps FF | r13 sign-off |
-| Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func` and `shift`: +9.4 ps SS, +5.0 ps TT, +0.6 ps FF (`xc_ready` to `u_cpl_intake.returned_valid`) | r13 sign-off |
-| Scan shift timing | 100 MHz, 40% port budgets | setup +687.8 / +826.4 / +903.0 ps at SS / TT / FF; hold as above | r13 sign-off |
-| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | no pin over; worst data pin 131.4 ps at SS (`xc_xid[5]`) | r13 sign-off |
-| Clock pins at TT | 60 ps | 48.3 ps worst of 21,671 pins | r13 sign-off |
-| Port skew | port budgets | 24.6 ps at SS on `clk` (limit 56.8 ps) | r13 sign-off |
-| Port buffers | a buffer at every switching port | every port has one | r13 sign-off |
-| DRC, LVS | clean | 0 violations (258 rules); LVS passes (metal traced to cell pins, no device deck for ASAP7) | r13 sign-off |
-| Static IR drop | at most 3% per rail | 2.36% on VSS (16.5 mV at `g_bank[0]`'s macro), 2.07% on VDD | r13 sign-off |
-| Power | reported | 81.6 mW in the bench workload at TT | r13 sign-off |
-| SLVT share | at most 35% of instances | 8.26% | r13 `make checks` (`targets`) |
-| Utilization | 53% at the start | 55.3% at the floorplan, 61.0% routed | r13 floorplan check; `targets` |
-| Outline | about 4.5:1, die 48,000 to 49,900 um2 | die 461.16 by 105.84 um (48,809 um2), core 4.50:1 | r13 sign-off |
-| Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge | r13 `targets` |
-| Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | r13 sign-off |
-| Hold-cell share | at most 10% of cell area after B0 | 1.03% | r13 `targets` |
-| B0 disturbance | at most 3% of instances | 136 projected touches, 0.12% | r13 `targets` |
-| Zero FCP_RSP rate | 5 cycles a frame | 5 | bench `workload` |
-| ERSP rate | 7 cycles a frame | 7 | bench `workload` |
-| Idle latency | at most 12 cycles | 10 | bench `workload` |
-| Placed instances | about 48,000 in the requirements; 120,000 at `LOGINS` = 48 as specified (within a quarter) | 113,481 without taps and fill, 0.95 times the corrected estimate | r13 `targets` |
-| Synthesized cells | at most 184,000 | 95,941 | r13 sign-off (`size`) |
-| Function | bench, coverage, mutants | 16 of 16 bench items, coverage and mutants pass | r13 sign-off (bench of d9dba74); `make function` on the bench of this commit |
-| Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist | r13 sign-off |
-| Project checks | scan shift, reset check, targets | shift through 16 chains PASS, reset check PASS (9 control outputs; 4 data outputs not exercised), targets 5 pass, failure cases rejected | r13 `make checks checks-fail-cases` |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed; with `--release`, 29 passed | r13 sign-off at c676a6f; release run at 70457ff |
+| Target | Limit | A0 (r13, RTL 9ccbccc) | B0 (from r13) | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 880 MHz (1.136 ns), setup uncertainty 34 ps | `func`: +13.3 ps at SS (`g_bank[7].u_xt_bank.capture_valid` to `u_xt_return.return_data[9]`), +273.7 ps TT, +324.0 ps FF | `func`: +10.9 ps at SS (`u_frame_builder.sent_count[0]` to `g_bank[2].u_xt_bank.queue_data[0][44]`), +271.7 ps TT, +323.2 ps FF | r13 sign-off |
+| Hold | 0 or better; uncertainty 5 ps (A0), 10 ps (B0) | `func` and `shift`: +9.4 ps SS, +5.0 ps TT, +0.6 ps FF (`xc_ready` to `u_cpl_intake.returned_valid`) | `func` and `shift`: +20.0 ps SS, +9.9 ps TT, +3.3 ps FF (`u_cpl_intake.link_data[55]` to `u_rsp_linker.app_dw2[23]`) | r13 sign-off |
+| Scan shift timing | 100 MHz, 40% port budgets | setup +687.8 / +826.4 / +903.0 ps at SS / TT / FF; hold as above | setup +689.5 / +827.8 / +904.2 ps at SS / TT / FF; hold as above | r13 sign-off |
+| Transition | data 150 ps (A0), 100 ps (B0); clock 100 ps | no pin over; worst data pin 131.4 ps at SS (`xc_xid[5]`) | no pin over; worst data pin 98.7 ps at SS (`place33965/A`) | r13 sign-off |
+| Clock pins at TT | 60 ps | 48.3 ps worst of 21,671 pins | 47.3 ps worst of 21,671 pins (A0's wires; extraction beside new signal wires) | r13 sign-off |
+| Port skew | port budgets | 24.6 ps at SS on `clk` (limit 56.8 ps) | 24.7 ps at SS on `clk` | r13 sign-off |
+| Port buffers | a buffer at every switching port | every port has one | every port has one | r13 sign-off |
+| DRC, LVS | clean | 0 violations (258 rules); LVS passes (metal traced to cell pins, no device deck for ASAP7) | 0 violations (258 rules); LVS passes | r13 sign-off |
+| Static IR drop | at most 3% per rail | 2.36% on VSS (16.5 mV at `g_bank[0]`'s macro), 2.07% on VDD | 2.36% on VSS, 2.07% on VDD | r13 sign-off |
+| Power | reported | 81.6 mW in the bench workload at TT | 81.7 mW | r13 sign-off |
+| SLVT share | at most 35% of instances | 8.26% | 8.26% | r13 `make checks` (`targets`) |
+| Utilization | 53% at the start | 55.3% at the floorplan, 61.0% routed | 61.3% routed | r13 floorplan check; `targets` |
+| Outline | about 4.5:1, die 48,000 to 49,900 um2 | die 461.16 by 105.84 um (48,809 um2), core 4.50:1 | the same as A0 (`frozen`) | r13 sign-off |
+| Pins | MAC north, completion and command receiver south, APB, clocks and resets west, scan east | every port on its edge | the same as A0 (`frozen`) | r13 `targets` |
+| Layers | signals M1 to M7, M8 and M9 power | no signal wire on M8 or M9 (`routing` passes) | no signal wire on M8 or M9 | r13 sign-off |
+| Hold-cell share | at most 10% of cell area after B0 | 1.03% | 1.04% | r13 `targets` |
+| B0 disturbance | at most 3% of instances | 136 projected touches, 0.12% | 1,250 of 113,497 A0 instances touched, 1.10%; 2,633 clock nets with A0's wires | r13 `targets` |
+| Zero FCP_RSP rate | 5 cycles a frame | 5 | 5 | bench `workload` |
+| ERSP rate | 7 cycles a frame | 7 | 7 | bench `workload` |
+| Idle latency | at most 12 cycles | 10 | 10 | bench `workload` |
+| Placed instances | about 48,000 in the requirements; 120,000 at `LOGINS` = 48 as specified (within a quarter) | 113,481 without taps and fill, 0.95 times the corrected estimate | 114,703, 0.96 times the corrected estimate | r13 `targets` |
+| Synthesized cells | at most 184,000 | 95,941 | 95,941 | r13 sign-off (`size`) |
+| Function | bench, coverage, mutants | 16 of 16 bench items, coverage and mutants pass | 16 of 16 bench items, coverage and mutants pass | r13 sign-off (bench of d9dba74); `make function` on the bench of this commit |
+| Netlist checks | `equiv`, `rtl`, `gatesim`, `lvs`, `structure`, `crossings` | all pass on the final netlist | all pass on the final netlist | r13 sign-off |
+| Project checks | scan shift, reset check, targets | shift through 16 chains PASS, reset check PASS (9 control outputs; 4 data outputs not exercised), targets 5 pass, failure cases rejected | `b0-touched` PASS, targets 5 pass, failure cases rejected | r13 `make checks checks-fail-cases` |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed; with `--release`, 29 passed | `SIGNOFF PASS`, 29 passed; with `--release`, 30 passed | A0: r13 sign-off at c676a6f, release run at 70457ff; B0: sign-off at 2ffee14, release run at 540afbe |
 
 ## Open items
 
-* B0 from r13 is not signed off. After its whole-die route (all 2,633
-  clock nets kept their A0 wires), `xc_xid[5]` and `xc_xid[10]` read 112.8
-  and 105.7 ps at SS against B0's 100 ps, and its sign-off (without
-  `--record`) failed `electrical` on those two ports and `drc` and
-  `routing` on four corner-to-corner spacings that the detailed router had
-  not counted, three beside kept (FIXED) clock wires; `frozen`, `slack`,
-  `lvs` and the rest passed, and `b0-touched` found every clock net's wires
-  equal to A0's. The routed ECO (`flow/b0_route_eco.tcl`, 86cffbd and
-  928c096) then gave 14 slow output ports a second buffer (no output port
-  over 100 ps after it) and cleared 108 of the 109 markers between two nets
-  that the router's own check found, all four that sign-off had named among
-  them, but its reroutes made new ones; after its second round 6 are left,
-  one of them a short on M2 between the rerouted `_050726_` and the kept
-  clock wire of `clock_gate_split_net_816`, laid at a pin's access point
-  under that FIXED wire, which a blockage did not move. After the swaps,
-  `signoff --only electrical,routing,drc` passed `electrical` and `drc`
-  and failed `routing` on that short alone (`runs/b0_r13.rst`); the whole
-  B0 sign-off was not run. A B0 route that keeps A0's clock wires needs the
-  router to see them at pin access, or the pins under them reached another
-  way; that is the next step, before B0's sign-off and checks, the B0
-  views (`make b0-views`) and `signoff run --release` on the B0
-  configuration. `make signoff SIGNOFF_FLAGS=--record` does all of it from
-  a clean checkout; its A0 stages took about 5 h 30 min on r13 with the
-  routed repair once, and `signoff` and B0 add about 5 h, so it does not
-  fit in one working session unless the build folder survives between
+* Release 1.0 was not built by one `make signoff SIGNOFF_FLAGS=--record`
+  from a clean checkout, which does all of it; its A0 stages took about
+  5 h 30 min on r13 with the routed repair once, B0's stages about 4 h
+  (whole-die route 1 h 55 min, routed ECO 1 h 12 min, pin-access ECO
+  32 min), and the sign-off runs and checks about 2 h, so it does not fit
+  in one working session unless the build folder survives between
   sessions.
 * The A0 of r13 was not built by one `make final` from a clean checkout:
   the stages up to the detailed route ran with the flow of eac0c99, and
@@ -150,12 +143,15 @@ described in `runs/b0_r12.rst`. Records:
   moved three procedures of `flow/drt_prepare.tcl` into
   `flow/clock_procs.tcl` without changing them, so a rebuild is expected
   to give the same database, but none was made.
-* Release 1.0 is not marked.
-* Hand-off views of A0 r13 were made (`make views` in the clone at
-  c676a6f: 31 files beside the PASS verdict of r13's sign-off, timing
-  summary as in the table); views are not kept in the repository, and B0
-  has none of the current design. `signoff run --release` on A0 passed
-  (`runs/r13_route.rst`); release 1.0 needs B0 to pass it too.
+* The hand-off views of release 1.0 were made in the clean clone (`make
+  views` at c676a6f and `make b0-views` at 540afbe, 31 files each beside
+  the PASS verdict of the stepping's recorded sign-off); views are not kept
+  in the repository.
+* B0's stages ran with the flows of several commits: `make b0` at c676a6f
+  to the whole-die route, the routed ECO at 928c096, the pin-access ECO,
+  swaps and finish at b4f32a9. Later commits moved procedures of stages
+  that had already run without changing what they do, and those stages
+  were not run again.
 * Routed hold at FF on r13 is +0.6 ps, far under the 10 ps margin that the
   routed repair works to. The repair met hold on placement estimates for
   the 127 nets that it changed, and its whole-die route moved it (r12:
