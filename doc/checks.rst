@@ -203,6 +203,19 @@ must fail: every 25th logic cell swapped to its other Vt
 first clock net's wire (``tests/cases/b0_clock_wire_changed.tcl``), which
 must be the one net named.
 
+B0 marker report
+----------------
+
+The routed and pin-access ECOs of B0 read the detailed router's marker
+report block by block. Text before the first marker, a block that does not
+read as a type, its sources and a box, or a count that differs from the
+one the router's check printed stops the stage. ``make
+b0-marker-report-fails`` (part of ``b0-checks-fail-cases``) writes five
+reports in the router's format with ``tests/cases/b0_marker_report.tcl``:
+two that must read (three markers, and none) and three that must stop
+with their message. With the guard on text before the first marker taken
+out of the reader, the case script failed on that report.
+
 Run on the placed database
 --------------------------
 

@@ -145,7 +145,7 @@ B0_OPENROAD    = openroad -no_init -no_splash -threads 4 -exit
 
 b0-checks: b0-touched b0-targets
 
-b0-checks-fail-cases: b0-touched-fails
+b0-checks-fail-cases: b0-touched-fails b0-marker-report-fails
 
 b0-touched:
 	mkdir -p $(B0_CHECKS_OUT)
@@ -153,6 +153,16 @@ b0-touched:
 	  $(B0_OPENROAD) -log $(B0_CHECKS_OUT)/touched.log scripts/touched.tcl > /dev/null \
 	  || { grep '^TOUCHED' $(B0_CHECKS_OUT)/touched.log; exit 1; }
 	grep '^TOUCHED' $(B0_CHECKS_OUT)/touched.log
+
+# The ECO stages' reader of the router's marker report, on reports written
+# by the case script, three of them bad
+.PHONY: b0-marker-report-fails
+b0-marker-report-fails:
+	mkdir -p $(B0_CHECKS_OUT)/cases
+	MARKER_CASES_OUT=$(B0_CHECKS_OUT)/cases/marker_report \
+	  openroad -no_init -no_splash -threads 1 -exit -log $(B0_CHECKS_OUT)/cases/marker_report.log \
+	  tests/cases/b0_marker_report.tcl > /dev/null || { grep '^MARKER REPORT' $(B0_CHECKS_OUT)/cases/marker_report.log; exit 1; }
+	grep '^MARKER REPORT' $(B0_CHECKS_OUT)/cases/marker_report.log
 
 # A copy of A0 with every 25th logic cell swapped to its other Vt must fail
 # on the share, one with a macro moved by a site on the macro, and one with a

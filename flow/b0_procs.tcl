@@ -319,11 +319,20 @@ proc router_markers {database stage label} {
   if {![regexp {MARKERS (\d+)} $output -> printed]} {
     utl::error FLW 912 "The router's check of $database printed no marker count"
   }
+  return [read_marker_report $report $printed]
+}
+
+# Each marker as {type layer nets box}
+proc read_marker_report {report printed} {
   set stream [open $report]
   set text [read $stream]
   close $stream
+  set blocks [split [string map [list "violation type: " \x01] $text] \x01]
+  if {[string trim [lindex $blocks 0]] ne ""} {
+    utl::error FLW 913 "Unread text before the first marker in $report: [lindex $blocks 0]"
+  }
   set markers {}
-  foreach block [lrange [split [string map [list "violation type: " \x01] $text] \x01] 1 end] {
+  foreach block [lrange $blocks 1 end] {
     if {![regexp {^([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)\s*$} \
           $block -> type sources x0 y0 x1 y1 layer]} {
       utl::error FLW 913 "Unread block in $report: $block"
