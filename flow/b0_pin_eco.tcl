@@ -43,7 +43,6 @@ foreach marker $markers {
 }
 open_routed_b0 $input $::env(RESULTS_DIR)/5_3_b0_eco.spef
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set clock_nets [clock_nets $block]
 set kept [clock_wire_sequences $clock_nets]
 
