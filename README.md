@@ -225,6 +225,7 @@ model` also needs rumur (Debian package `rumur`).
 | `make b0-guides`, `b0-guides-fails` | Every signal net of the A0 database has a global-route guide (needed by B0's whole-die route), and its failure case |
 | `make figures FIGURES_STAGE=cts` or `final` | Slack, clock, hold-cell and B0 figures of a stage at each corner |
 | `make checks`, `make checks-fail-cases` | The project's own checks on the final database, and their failure cases |
+| `make b0-checks`, `make b0-checks-fail-cases` | B0's own checks on its final database (`b0-touched`: A0 instances touched and every clock net's wires against A0; `targets`), and their failure cases, with the ECO stages' reader of the router's marker report |
 | `make views`, `make b0-views` | Hand-off views of A0 (`build/views/a0`) or B0 (`build/views/b0`) from the final database: GDS, LEF, netlist, SPEF, both SDCs and their resolved copies, a Liberty model per corner, setup, hold and transition reports per mode and corner, and the verdict of the configuration's last whole `signoff` run on that database (the target fails without one) |
 | `make signoff` | Everything from a clean checkout: A0 to GDS, `signoff` and the project's own checks, then B0 and the same on it; `SIGNOFF_FLAGS=--record` records both runs in `runs/signoff.csv` |
 
