@@ -320,3 +320,32 @@ timing summary repeats the sign-off's slacks (``func`` setup +10.9 / +271.7
 / +323.2 ps and hold +20.0 / +9.9 / +3.3 ps at SS / TT / FF). B0 from r13
 is signed off. Not checked here: the deck's windows beyond the 104 drawn,
 and a rebuild of B0 from a clean checkout in one ``make b0``.
+
+Run again at 18a9d5a
+--------------------
+
+To show that the committed flow gives the signed-off database, a second
+clean clone at 18a9d5a took the fill stage's database and extraction of
+the same B0 route and ran ``make b0-route-eco``, ``make b0-pin-eco`` and
+``make b0-swaps`` one after another (2 h, 14 routing threads). The stages
+printed the same lines as before (``DRT-1231`` on the same pin and its
+retry, rounds of 109, 9 and 6 markers, then 3 markers to mend and 10 nets
+in the pin-access ECO, 2 SLVT swaps). Against the signed-off results:
+
+===================== =====================================================
+File                  Comparison
+===================== =====================================================
+``5_3_b0_eco.spef``   equal but for its ``*DATE`` line
+``5_3_b0_pin.spef``   equal but for its ``*DATE`` line
+``6_final.def``       byte for byte equal
+``6_final.v``         byte for byte equal
+``6_final.sdc``       byte for byte equal
+``6_final.spef``      equal but for its ``*DATE`` line
+``6_final.gds``       equal in KLayout's layout comparison (197 cells); the
+                      bytes differ in 1,176 places
+``6_final.odb``       the bytes differ; not traced further, since the DEF
+                      written from it is equal
+===================== =====================================================
+
+The B0 stages before the fill stage's database (``make b0`` to the
+whole-die route) were not run again.

@@ -149,9 +149,11 @@ B0's is the same kind. Records: `runs/r13_route.rst`, `runs/b0_r13.rst`,
   in the repository.
 * B0's stages ran with the flows of several commits: `make b0` at c676a6f
   to the whole-die route, the routed ECO at 928c096, the pin-access ECO,
-  swaps and finish at b4f32a9. Later commits moved procedures of stages
-  that had already run without changing what they do, and those stages
-  were not run again.
+  swaps and finish at b4f32a9. From the fill stage's database on, the
+  stages were run again at 18a9d5a in one chain and gave the same layout
+  (DEF and netlist byte for byte, SPEF but for its date, GDS by KLayout's
+  comparison; `runs/b0_r13.rst`). The stages before it were not run
+  again.
 * Routed hold at FF on r13 is +0.6 ps, far under the 10 ps margin that the
   routed repair works to. The repair met hold on placement estimates for
   the 127 nets that it changed, and its whole-die route moved it (r12:
