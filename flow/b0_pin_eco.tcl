@@ -100,33 +100,15 @@ for {set round 1} {1} {incr round} {
     lappend cells {*}$marker_cells
   }
   set cells [lsort -unique $cells]
-  foreach net [nets_over_cells $block $cells $kept] {
+  foreach net [nets_on_or_over_cells $block $cells $kept] {
     dict set nets [$net getName] $net
-  }
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $kept [$net getName]]} {
-        dict set nets [$net getName] $net
-      }
-    }
   }
   utl::info FLW 905 "Round $round: [llength $targets] markers to mend, [llength $cells] cells at them, [dict size $nets] signal nets routed again"
   if {$round > 2 || $targets eq {}} {
     break
   }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set blockages [marker_blockages $block [lmap target $targets {lrange $target 0 1}]]
-  route_b0_eco $block $kept $stage $round
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
-  write_db $output
-  set markers [router_markers $output $stage round$round]
+  set mended [lmap target $targets {lrange $target 0 1}]
+  set markers [reroute_markers $block $kept $stage $round $nets $mended $output]
 }
 if {$targets ne {}} {
   utl::warn FLW 906 "[llength $targets] markers at kept clock wires or new between two nets are left after the B0 pin-access ECO"

@@ -394,6 +394,24 @@ proc route_b0_eco {block kept stage round} {
   compare_clock_wires $block $kept "$stage, round $round"
 }
 
+# One round: the nets (a dict by name) lose their wires, the markers to mend
+# ({marker signals} each) carry a blockage while the die is routed again,
+# and the router's check reads the written database. Returns its markers.
+proc reroute_markers {block kept stage round nets mended output} {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set blockages [marker_blockages $block $mended]
+  route_b0_eco $block $kept $stage $round
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  write_db $output
+  return [router_markers $output $stage round$round]
+}
+
 # A routing blockage on each marker's box on its layer, for the markers
 # with a signal net to route again
 proc marker_blockages {block mended} {

@@ -143,18 +143,7 @@ for {set round 1} {1} {incr round} {
   if {$round > 2 || ($round > 1 && $mended eq {})} {
     break
   }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set blockages [marker_blockages $block $mended]
-  route_b0_eco $block $kept 5_3_b0_eco $round
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
-  write_db $output
-  set markers [router_markers $output 5_3_b0_eco round$round]
+  set markers [reroute_markers $block $kept 5_3_b0_eco $round $nets $mended $output]
 }
 if {$mended ne {}} {
   utl::warn FLW 926 "[llength $mended] markers between two nets are left after the B0 routed ECO"

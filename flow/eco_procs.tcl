@@ -350,6 +350,21 @@ proc nets_over_cells {block insts kept} {
   return [dict values $nets]
 }
 
+# The routed signal nets on the cells' pins and over the cells, kept aside
+proc nets_on_or_over_cells {block insts kept} {
+  set nets [nets_over_cells $block $insts $kept]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
+          && ![dict exists $kept [$net getName]]} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 proc route_with_access_retry {block route_args log_name {kept {}}} {
   for {set attempt 1} {1} {incr attempt} {
     set route_log $::env(LOG_DIR)/${log_name}_$attempt.log
@@ -376,17 +391,7 @@ proc route_with_access_retry {block route_args log_name {kept {}}} {
       }
       lappend insts $inst
     }
-    set nets [nets_over_cells $block $insts $kept]
-    foreach inst $insts {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
-            && ![dict exists $kept [$net getName]]} {
-          lappend nets $net
-        }
-      }
-    }
-    set nets [lsort -unique $nets]
+    set nets [nets_on_or_over_cells $block $insts $kept]
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
