@@ -19,8 +19,12 @@ to that database): the sixteen macros in their row along the north edge with
 the channels between them, and the standard cells coloured by unit. Gates
 that synthesis renamed take the unit of most of their neighbours.
 
-**Status: A0 and B0 of the current RTL are signed off, both pass the
-release bars, and they make release 1.0.** Run r13 laid out the RTL of
+**Status: release 1.0's A0 and B0 databases of the current RTL were
+signed off and pass the release bars, but B0 is open: `make signoff` from a
+clean checkout of 771873b fails B0's sign-off on one pin's slew (100.3 ps at
+SS), one short between a kept clock wire and a signal net, and the touched
+share's record (1.137% against 1.0959%), listed in `signoff/pending` with
+their figures (record `runs/r13_rebuild.rst`).** Run r13 laid out the RTL of
 9ccbccc, in which five faults seen at the block's ports were mended, each
 with a bench test that failed before (d3ed91c). The whole `signoff run
 signoff/fcrsp_sched.toml --record` on r13's final database (signoff 1.6d,
@@ -130,19 +134,27 @@ B0's is the same kind. Records: `runs/r13_route.rst`, `runs/b0_r13.rst`,
 
 ## Open items
 
-* Release 1.0 was not built by one `make signoff SIGNOFF_FLAGS=--record`
-  from a clean checkout, which does all of it; its A0 stages took about
-  5 h 30 min on r13 with the routed repair once, B0's stages about 4 h
-  (whole-die route 1 h 55 min, routed ECO 1 h 12 min, pin-access ECO
-  32 min), and the sign-off runs and checks about 2 h, so it does not fit
-  in one working session unless the build folder survives between
-  sessions.
-* The A0 of r13 was not built by one `make final` from a clean checkout:
-  the stages up to the detailed route ran with the flow of eac0c99, and
-  only the routed repair and the finish with that of c676a6f. 36752ff
-  moved three procedures of `flow/drt_prepare.tcl` into
-  `flow/clock_procs.tcl` without changing them, so a rebuild is expected
-  to give the same database, but none was made.
+* B0 built by the committed flow from a clean checkout (`make signoff` at
+  771873b) fails its sign-off where release 1.0's B0 passes: a slew of
+  100.3 ps at SS at `_101163_/A2`, an M2 short between the kept clock wire
+  of `clock_gate_split_net_514` and `net52304`, and 1.137% of A0's
+  instances touched against the recorded 1.0959%. The cause is not known.
+  A rebuild here from a clean checkout of 771873b gave r13's A0 line for
+  line from synthesis to the first passes of the routed repair's route
+  (`runs/r13_rebuild.rst`) and was stopped there with the working session;
+  B0 was not rebuilt. Reading the B0 stages' code against that of the
+  commits that built release 1.0's B0 found only moved procedures. The
+  routed swaps leave a pin over the slew limit with a warning (FLW-0991),
+  and the pin-access ECO a short at a kept clock wire with a warning
+  (FLW-0906), so the flow ends and sign-off is the first to fail on them.
+* Release 1.0 was built in stages and not by one `make signoff
+  SIGNOFF_FLAGS=--record` from a clean checkout, which does all of it: A0's
+  stages took about 5 h 30 min on r13 (about 6 h in the rebuild),
+  B0's about 4 h (whole-die route 1 h 55 min, routed ECO 1 h 12 min,
+  pin-access ECO 32 min), and the sign-off runs and checks about 2 h, so it
+  does not fit in one working session unless the build folder survives
+  between sessions. Its recorded B0 figures come from the stage-built
+  database, which is why the clean build's touched share fails `record`.
 * The hand-off views of release 1.0 were made in the clean clone (`make
   views` at c676a6f and `make b0-views` at 540afbe, 31 files each beside
   the PASS verdict of the stepping's recorded sign-off); views are not kept
