@@ -21,9 +21,11 @@ Rebuild here
 ------------
 
 ``make signoff`` in a fresh clone of 771873b with an empty build folder,
-started at 10:22 on this machine. The session's time ended before the A0
-flow was done, so B0 was not reached. Every figure below is the flow's own
-log line and equals the one recorded for r13 (``runs/r13_route.rst``):
+started at 10:22 on this machine. When this record was written at 15:56 it
+was in A0's finish stage (report step, after the fill), and it ends with
+the working session, so B0 was not reached.
+Every figure below is the flow's own log line and equals the one recorded
+for r13 (``runs/r13_route.rst``):
 
 ============================ ======================================= =====================
 Stage                        Line read                               r13
@@ -39,12 +41,13 @@ Detailed route               66450 12848 9827 558 64 17 16 11 11 0   same
 Routed repair                4 tree buffers, 13 copies; xc_xid[6]    same
                              buffer moved; 116 hold buffers; 127
                              nets routed again
-Routed repair's route        65356 12363 (first two passes)          same
+Routed repair's route        65356 12363 9583 499 27 3 3 0           same
+After routed repair          setup 13.3 ps, hold -1.8 ps (flow SDC)  same
 ============================ ======================================= =====================
 
-So the A0 stages of 771873b give r13's A0 up to the routed repair's
-whole-die route, as far as these lines show. The code that the B0 stages
-run was read against the code of the stages that built release 1.0's B0
+So the A0 stages of 771873b give r13's A0 through the routed repair, as
+far as these lines show; the finish and A0's sign-off were not compared.
+The code that the B0 stages run was read against the code of the stages that built release 1.0's B0
 (``git diff c676a6f 771873b`` on ``flow/b0_eco.tcl``, ``flow/b0_procs.tcl``,
 ``flow/eco_procs.tcl``, ``flow/b0_route_eco.tcl`` and ``eco/b0.mk``): the
 changes there move procedures and add the routed and pin-access ECOs, and

@@ -140,10 +140,11 @@ B0's is the same kind. Records: `runs/r13_route.rst`, `runs/b0_r13.rst`,
   of `clock_gate_split_net_514` and `net52304`, and 1.137% of A0's
   instances touched against the recorded 1.0959%. The cause is not known.
   A rebuild here from a clean checkout of 771873b gave r13's A0 line for
-  line from synthesis to the first passes of the routed repair's route
-  (`runs/r13_rebuild.rst`) and was stopped there with the working session;
-  B0 was not rebuilt. Reading the B0 stages' code against that of the
-  commits that built release 1.0's B0 found only moved procedures. The
+  line from synthesis through the routed repair (`runs/r13_rebuild.rst`)
+  and was in A0's finish when the working session ended; B0 was not
+  rebuilt. Reading the code of B0's repair and whole-die route against
+  c676a6f, which built them for release 1.0, found only moved procedures;
+  the stages after them were run again at 18a9d5a with the same layout. The
   routed swaps leave a pin over the slew limit with a warning (FLW-0991),
   and the pin-access ECO a short at a kept clock wire with a warning
   (FLW-0906), so the flow ends and sign-off is the first to fail on them.
