@@ -47,12 +47,14 @@ After routed repair          setup 13.3 ps, hold -1.8 ps (flow SDC)  same
 
 So the A0 stages of 771873b give r13's A0 through the routed repair, as
 far as these lines show; the finish and A0's sign-off were not compared.
-The code that the B0 stages run was read against the code of the stages that built release 1.0's B0
-(``git diff c676a6f 771873b`` on ``flow/b0_eco.tcl``, ``flow/b0_procs.tcl``,
-``flow/eco_procs.tcl``, ``flow/b0_route_eco.tcl`` and ``eco/b0.mk``): the
-changes there move procedures and add the routed and pin-access ECOs, and
-no change of what the repair or the whole-die route does was found by
-that reading. Why the clean build's B0 differs (1.137% touched against
-1.096%, a short and a slew that release 1.0's B0 does not have) is not
-known yet; it needs B0 built from this A0 and its stage logs read against
-``runs/b0_r13.rst``.
+The code that the B0 stages run was read against the code of the stages
+that built release 1.0's B0 (``git diff c676a6f 771873b`` on
+``flow/b0_eco.tcl``, ``flow/b0_procs.tcl``, ``flow/eco_procs.tcl``,
+``flow/b0_route_eco.tcl`` and ``eco/b0.mk``): the changes there move
+procedures and add the routed and pin-access ECOs, and no change of what
+the repair or the whole-die route does was found by that reading. The
+stages after the whole-die route were run again at 18a9d5a from the fill
+stage's database and gave the same layout (``runs/b0_r13.rst``). Why the
+clean build's B0 differs (1.137% touched against 1.096%, a short and a
+slew that release 1.0's B0 does not have) is not known yet; it needs B0
+built from this A0 and its stage logs read against ``runs/b0_r13.rst``.
