@@ -20,14 +20,18 @@ the channels between them, and the standard cells coloured by unit. Gates
 that synthesis renamed take the unit of most of their neighbours.
 
 **Status: release 1.0's A0 and B0 databases of the current RTL were
-signed off and pass the release bars, but B0 is open: `make signoff` from a
-clean checkout of 771873b fails B0's sign-off on one pin's slew (100.3 ps at
-SS), one short between a kept clock wire and a signal net, and the touched
-share's record (1.137% against 1.0959%), listed in `signoff/pending` with
-their figures (record `runs/r13_rebuild.rst`).** Run r13 laid out the RTL of
-9ccbccc, in which five faults seen at the block's ports were mended, each
-with a bench test that failed before (d3ed91c). The whole `signoff run
-signoff/fcrsp_sched.toml --record` on r13's final database (signoff 1.6d,
+signed off and pass the release bars. B0 is open on a report from two other
+machines: `make signoff` from a clean checkout of 771873b failed B0's
+sign-off there on one pin's slew (100.3 ps at SS), one short between a
+kept clock wire and a signal net, and the touched share's record (1.137%
+against 1.0959%), listed in `signoff/pending` with their figures. The same
+build from a clean checkout on this machine gave release 1.0's B0, whose
+sign-off passed with every recorded figure under 771873b's empty pending
+list, and fails on the six rows alone under this commit's (record
+`runs/r13_rebuild.rst`); why the two builds differ is not known.** Run r13
+laid out the RTL of 9ccbccc, in which five faults seen at the block's ports
+were mended, each with a bench test that failed before (d3ed91c). The whole
+`signoff run signoff/fcrsp_sched.toml --record` on r13's final database (signoff 1.6d,
 run at c676a6f in a clean clone, recorded in `runs/signoff.csv`) gave
 `SIGNOFF PASS fcrsp_sched: 28 passed` (not applicable: frozen, antenna,
 rebuilt, levels, faults, record), with `signoff/pending` empty, and
@@ -135,27 +139,32 @@ B0's is the same kind. Records: `runs/r13_route.rst`, `runs/b0_r13.rst`,
 ## Open items
 
 * B0 built by the committed flow from a clean checkout (`make signoff` at
-  771873b) fails its sign-off where release 1.0's B0 passes: a slew of
-  100.3 ps at SS at `_101163_/A2`, an M2 short between the kept clock wire
-  of `clock_gate_split_net_514` and `net52304`, and 1.137% of A0's
-  instances touched against the recorded 1.0959%. The cause is not known.
-  A rebuild here from a clean checkout of 771873b gave r13's A0 line for
-  line from synthesis through the routed repair (`runs/r13_rebuild.rst`)
-  and was in A0's finish when the working session ended; B0 was not
-  rebuilt. Reading the code of B0's repair and whole-die route against
-  c676a6f, which built them for release 1.0, found only moved procedures;
-  the stages after them were run again at 18a9d5a with the same layout. The
-  routed swaps leave a pin over the slew limit with a warning (FLW-0991),
-  and the pin-access ECO a short at a kept clock wire with a warning
-  (FLW-0906), so the flow ends and sign-off is the first to fail on them.
+  771873b) failed its sign-off on two other machines: a slew of 100.3 ps at
+  SS at `_101163_/A2`, an M2 short between the kept clock wire of
+  `clock_gate_split_net_514` and `net52304`, and 1.137% of A0's instances
+  touched against the recorded 1.0959%. On this machine the same build,
+  `make signoff` in a clean clone to A0's final database and then `make b0`
+  and `make b0-signoff`, gave release 1.0's B0 log line for line and
+  `SIGNOFF PASS fcrsp_sched_b0: 30 passed` under 771873b's empty pending
+  list, every recorded figure equal (`runs/r13_rebuild.rst`). `net52304` and `net53059`, the net on
+  `_101163_/A2` here, are nets that B0's repair makes, and here they lie
+  elsewhere, so the reporting machines' build differs from this one in B0's
+  repair or before it. Their logs are not here, and the cause is not known;
+  the six items stay in `signoff/pending`. With those rows, B0's sign-off of
+  this machine's build reads `SIGNOFF FAIL` on the six rows alone ("nothing
+  fails under the pending row"), so `make signoff` fails B0 on either kind
+  of machine until the builds agree. The routed swaps leave a pin over the
+  slew limit with a warning (FLW-0991), and the pin-access ECO a short at a
+  kept clock wire with a warning (FLW-0906), so the flow ends and sign-off
+  is the first to fail on them.
 * Release 1.0 was built in stages and not by one `make signoff
   SIGNOFF_FLAGS=--record` from a clean checkout, which does all of it: A0's
-  stages took about 5 h 30 min on r13 (about 6 h in the rebuild),
-  B0's about 4 h (whole-die route 1 h 55 min, routed ECO 1 h 12 min,
-  pin-access ECO 32 min), and the sign-off runs and checks about 2 h, so it
-  does not fit in one working session unless the build folder survives
-  between sessions. Its recorded B0 figures come from the stage-built
-  database, which is why the clean build's touched share fails `record`.
+  stages took about 5 h 30 min on r13 (about 5 h 25 min in the rebuild),
+  B0's about 3 h 30 min in the rebuild (about 4 h in stages), and the
+  sign-off runs and checks about 2 h, so it does not fit in one working
+  session unless the build folder survives between sessions. Its recorded
+  B0 figures come from the stage-built database; the rebuild here gave the
+  same figures.
 * The hand-off views of release 1.0 were made in the clean clone (`make
   views` at c676a6f and `make b0-views` at 540afbe, 31 files each beside
   the PASS verdict of the stepping's recorded sign-off); views are not kept
@@ -165,8 +174,9 @@ B0's is the same kind. Records: `runs/r13_route.rst`, `runs/b0_r13.rst`,
   swaps and finish at b4f32a9. From the fill stage's database on, the
   stages were run again at 18a9d5a in one chain and gave the same layout
   (DEF and netlist byte for byte, SPEF but for its date, GDS by KLayout's
-  comparison; `runs/b0_r13.rst`). The stages before it were not run
-  again.
+  comparison; `runs/b0_r13.rst`). All of B0's stages were run again at
+  771873b from A0's database in one `make b0` on this machine, and gave
+  the same log lines and sign-off figures (`runs/r13_rebuild.rst`).
 * Routed hold at FF on r13 is +0.6 ps, far under the 10 ps margin that the
   routed repair works to. The repair met hold on placement estimates for
   the 127 nets that it changed, and its whole-die route moved it (r12:
