@@ -23,10 +23,11 @@ Rebuild here
 ``make signoff`` in a fresh clone of 771873b with an empty build folder,
 started at 10:22 on this machine, ran A0's stages to the final database
 (about 5 h 25 min); A0's sign-off had begun when the working session ended
-it. In the same clone, with that A0 database, ``make b0`` then ran B0's
-stages one after another (16:30 to 19:58, 3 h 28 min), and ``make
-b0-signoff JOBS=12`` ran B0's sign-off and checks on the result. A0's
-sign-off was not run to its end in the clone, nor ``make checks``.
+it. In the same clone, with that A0 database, the rest of the target's
+steps then ran one by one: ``make b0`` (16:30 to 19:58, 3 h 28 min),
+``make b0-signoff JOBS=12`` (B0's sign-off and checks), and A0's
+``signoff run signoff/fcrsp_sched.toml -j 12`` and ``make checks
+checks-fail-cases``.
 
 A0
 ~~
@@ -53,7 +54,16 @@ After routed repair          setup 13.3 ps, hold -1.8 ps (flow SDC)  same
 ============================ ======================================= =====================
 
 So the A0 stages of 771873b give r13's A0 through the routed repair, as
-far as these lines show. The finish was not compared line by line.
+far as these lines show. The finish was not compared line by line. A0's
+sign-off on the final database (clone at 771873b, empty pending list)::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS fcrsp_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and each of the 18 figures recorded for A0 in ``runs/signoff.csv`` equals
+the run's figure to the digits recorded. ``make checks checks-fail-cases``
+on it: ``scan_shift: PASS, 16 chains, 1701 shift cycles``, ``xcheck:
+PASS``, ``TARGETS: 5 pass, 0 miss``, and each failure case rejected.
 
 B0
 ~~
@@ -116,7 +126,8 @@ the worst data pin at SS is ``place33965/A`` at 98.71 ps, as in release
   TARGETS: 5 pass, 0 miss, 6 reported on 6_final.odb
 
 So on this machine the committed flow of 771873b rebuilds release 1.0's
-B0 from a clean checkout, and its sign-off passes.
+A0 and B0 from a clean checkout, and both sign-offs pass with the recorded
+figures.
 
 The reported failures
 ---------------------

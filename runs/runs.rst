@@ -90,7 +90,7 @@ r13  B0 ECO       +10.9   n/a    +3.3      n/a       6      n/a      +14      92
 r13  B0 pin ECO   +10.9   n/a    +3.3      n/a       3      n/a      0        b4f32a9, ``make b0-pin-eco``: 10 nets at the short beside a kept clock wire routed again, one round, 32 min; DRC is the router's markers between two nets, none at a kept clock wire
 r13  B0 swaps     +10.9   n/a    +3.3      n/a       n/a    n/a      n/a      b4f32a9, ``make b0-swaps``: 2 SLVT swaps, 0 pins over 100 ps
 r13  B0 sign-off  +10.9   0      +3.3      0         0      17,723   114,703  2ffee14, recorded: ``SIGNOFF PASS``, 29 passed; ``--release`` at 540afbe: 30 passed
-r13r rebuild      n/a     n/a    n/a       n/a       n/a    n/a      n/a      771873b, ``make signoff`` in a clean clone: r13's A0 log line for line through the routed repair; A0's sign-off not run to its end
+r13r rebuild      n/a     n/a    n/a       n/a       n/a    n/a      n/a      771873b, ``make signoff`` in a clean clone: r13's A0 log line for line through the routed repair; A0's sign-off run again after B0: ``SIGNOFF PASS``, 29 passed, every recorded figure equal
 r13r B0 sign-off  +10.9   0      +3.3      0         0      17,723   114,703  771873b, ``make b0`` on that A0 in one run, 3 h 28 min: B0 from r13's log lines; ``make b0-signoff``: ``SIGNOFF PASS``, 30 passed, every recorded figure equal
 ==== ============ ======= ====== ========= ========= ====== ======== ======== ===========================
 

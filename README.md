@@ -143,10 +143,13 @@ B0's is the same kind. Records: `runs/r13_route.rst`, `runs/b0_r13.rst`,
   SS at `_101163_/A2`, an M2 short between the kept clock wire of
   `clock_gate_split_net_514` and `net52304`, and 1.137% of A0's instances
   touched against the recorded 1.0959%. On this machine the same build,
-  `make signoff` in a clean clone to A0's final database and then `make b0`
-  and `make b0-signoff`, gave release 1.0's B0 log line for line and
-  `SIGNOFF PASS fcrsp_sched_b0: 30 passed` under 771873b's empty pending
-  list, every recorded figure equal (`runs/r13_rebuild.rst`). `net52304` and `net53059`, the net on
+  `make signoff` in a clean clone to A0's final database and then its
+  remaining steps one by one, gave r13's A0 log lines through the routed
+  repair and release 1.0's B0 log line for line, `SIGNOFF PASS
+  fcrsp_sched: 29 passed` and `SIGNOFF PASS
+  fcrsp_sched_b0: 30 passed` under 771873b's empty pending list with every
+  recorded figure equal, and passed the project's checks of both
+  (`runs/r13_rebuild.rst`). `net52304` and `net53059`, the net on
   `_101163_/A2` here, are nets that B0's repair makes, and here they lie
   elsewhere, so the reporting machines' build differs from this one in B0's
   repair or before it. Their logs are not here, and the cause is not known;
