@@ -171,7 +171,7 @@ B0 database failed on the rows alone::
   fail pending/b0_touched_pct: nothing fails under the pending row fcrsp_sched_b0:record:b0_touched_pct: remove the row
   SIGNOFF FAIL fcrsp_sched_b0 (not signed off): 26 passed; failed: routing, lvs, electrical, record; not applicable: antenna, rebuilt, levels, faults
 
-So ``make signoff`` from a clean checkout fails B0's sign-off on either
-kind of machine while the builds differ: on the reporting machines on the
-six items, and here on the six rows. The rows stay, since the items are
+So ``make signoff`` from a clean checkout fails B0's sign-off both here
+and on the reporting machines while the builds differ: there on the six
+items, and here on the six rows. The rows stay, since the items are
 not met on those machines and their cause is not known.

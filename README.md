@@ -31,8 +31,8 @@ list, and fails on the six rows alone under this commit's (record
 `runs/r13_rebuild.rst`); why the two builds differ is not known.** Run r13
 laid out the RTL of 9ccbccc, in which five faults seen at the block's ports
 were mended, each with a bench test that failed before (d3ed91c). The whole
-`signoff run signoff/fcrsp_sched.toml --record` on r13's final database (signoff 1.6d,
-run at c676a6f in a clean clone, recorded in `runs/signoff.csv`) gave
+`signoff run signoff/fcrsp_sched.toml --record` on r13's final database
+(signoff 1.6d, run at c676a6f in a clean clone, recorded in `runs/signoff.csv`) gave
 `SIGNOFF PASS fcrsp_sched: 28 passed` (not applicable: frozen, antenna,
 rebuilt, levels, faults, record), with `signoff/pending` empty, and
 `signoff run --release` on the same database (run at 70457ff) gave
@@ -145,18 +145,17 @@ B0's is the same kind. Records: `runs/r13_route.rst`, `runs/b0_r13.rst`,
   touched against the recorded 1.0959%. On this machine the same build,
   `make signoff` in a clean clone to A0's final database and then its
   remaining steps one by one, gave r13's A0 log lines through the routed
-  repair and release 1.0's B0 log line for line, `SIGNOFF PASS
-  fcrsp_sched: 29 passed` and `SIGNOFF PASS
-  fcrsp_sched_b0: 30 passed` under 771873b's empty pending list with every
-  recorded figure equal, and passed the project's checks of both
+  repair and release 1.0's B0 log line for line, `SIGNOFF PASS fcrsp_sched:
+  29 passed` and `SIGNOFF PASS fcrsp_sched_b0: 30 passed` under 771873b's
+  empty pending list with every recorded figure equal, and passed the project's checks of both
   (`runs/r13_rebuild.rst`). `net52304` and `net53059`, the net on
   `_101163_/A2` here, are nets that B0's repair makes, and here they lie
   elsewhere, so the reporting machines' build differs from this one in B0's
   repair or before it. Their logs are not here, and the cause is not known;
   the six items stay in `signoff/pending`. With those rows, B0's sign-off of
   this machine's build reads `SIGNOFF FAIL` on the six rows alone ("nothing
-  fails under the pending row"), so `make signoff` fails B0 on either kind
-  of machine until the builds agree. The routed swaps leave a pin over the
+  fails under the pending row"), so `make signoff` fails B0 both here and
+  on the reporting machines until the builds agree. The routed swaps leave a pin over the
   slew limit with a warning (FLW-0991), and the pin-access ECO a short at a
   kept clock wire with a warning (FLW-0906), so the flow ends and sign-off
   is the first to fail on them.
